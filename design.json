@@ -70,6 +70,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",
+      "+test=test_mode",
       "+test=mixed1",
       "+test=mixed2"
     ]

@@ -27,8 +27,11 @@ module tse_top_tb;
   localparam logic [7:0] OP_RESET_WAIT = 8'h0E;
   localparam logic [7:0] OP_FIGURE     = 8'h0F;
   localparam logic [7:0] OP_BEATS      = 8'h10;
+  localparam logic [7:0] OP_TEST_MODE  = 8'h11;
+  localparam logic [7:0] OP_APB_FIRST  = 8'h12;   // APB reset, then a write from the first edge after it
   localparam logic [7:0] OP_CYCLE      = 8'h20;
   localparam logic [7:0] OP_JUNK       = 8'h21;
+  localparam logic [7:0] OP_CORE_FIRST = 8'h22;   // a cycle held over the release of rst_core_n
   localparam logic [7:0] OP_HEADER     = 8'hFF;
 
   localparam logic [1:0] ARM_ABORT = 2'b01;          // end beat must carry bit 30
@@ -91,6 +94,7 @@ module tse_top_tb;
   logic                   apb_ready;
   logic                   apb_slverr;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   test_mode = 1'b0;
 
   tse_top dut (
     .clk_core   (clk_core),
@@ -115,7 +119,7 @@ module tse_top_tb;
     .apb_ready  (apb_ready),
     .apb_slverr (apb_slverr),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    ({SCAN_CHAINS{1'b0}}),
     .scan_out   (scan_out)
   );
@@ -296,8 +300,10 @@ module tse_top_tb;
     apb_reset_since = !presetn;
   end
 
+  // With release_reset set, presetn rises 1 ns after the setup phase is driven, so the setup phase is
+  // sampled at the first pclk edge after the release.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              input bit checked, input bit mark,
+                              input bit checked, input bit mark, input bit release_reset,
                               output logic [31:0] rdata, output logic error);
     @(negedge pclk);
     apb_sel = 1'b1;
@@ -305,6 +311,7 @@ module tse_top_tb;
     apb_write = write;
     apb_addr = address;
     apb_wdata = write ? wdata : $urandom;
+    if (release_reset) #1 presetn = 1'b1;
     @(apb_pre);
     if (checked && apb_ready !== 1'b0) fail($sformatf("apb_ready high in the setup phase at %h", address));
     @(negedge pclk);
@@ -370,13 +377,13 @@ module tse_top_tb;
           return;
         end
         OP_WRITE: begin
-          apb_transfer(1'b1, a[11:0], b, !c[2], c[1], rdata, error);
+          apb_transfer(1'b1, a[11:0], b, !c[2], c[1], 1'b0, rdata, error);
           if (!c[2] && error !== c[0])
             fail($sformatf("line %0d: write %h to %h: slverr %b, expected %b", pc, b, a[11:0], error, c[0]));
         end
         OP_READ: begin
           mask = c[31:0];
-          apb_transfer(1'b0, a[11:0], '0, !c[32], 1'b0, rdata, error);
+          apb_transfer(1'b0, a[11:0], '0, !c[32], 1'b0, 1'b0, rdata, error);
           if (!c[32]) begin
             if (error !== 1'b0) fail($sformatf("line %0d: read of %h refused", pc, a[11:0]));
             if ((rdata & mask) !== (b & mask))
@@ -388,7 +395,7 @@ module tse_top_tb;
           timeout = int'(c[63:32]);
           done = 1'b0;
           for (int i = 0; i < timeout && !done; i++) begin
-            apb_transfer(1'b0, a[11:0], '0, 1'b1, 1'b0, rdata, error);
+            apb_transfer(1'b0, a[11:0], '0, 1'b1, 1'b0, 1'b0, rdata, error);
             done = (rdata & mask) === (b & mask);
           end
           if (!done)
@@ -465,6 +472,14 @@ module tse_top_tb;
         end
         OP_BEATS: if (beats != int'(a))
           fail($sformatf("search %0d: %0d candidates taken, expected %0d", search_number, beats, a));
+        OP_TEST_MODE: test_mode = a[0];
+        OP_APB_FIRST: begin
+          presetn = 1'b0;
+          #(real'(c[63:32]) * 1.0e-3);
+          apb_transfer(1'b1, a[11:0], b, 1'b1, 1'b0, 1'b1, rdata, error);
+          if (error !== c[0])
+            fail($sformatf("line %0d: write %h to %h: slverr %b, expected %b", pc, b, a[11:0], error, c[0]));
+        end
         default: fail($sformatf("control line %0d: unknown operation %h", pc, op_of(word)));
       endcase
       pc++;
@@ -527,6 +542,21 @@ module tse_top_tb;
             bc_block = 10'($urandom);
           end
           idle_until_released();
+        end
+        // Drives the cycle at every negative edge from the fall of rst_core_n until an edge finds the
+        // pin high again. The pin rises 1 ns after a negative edge, so exactly one rising edge after
+        // the release samples the cycle, the first. The wait covers a reset scheduled in this step.
+        OP_CORE_FIRST: begin
+          wait (!rst_core_n);
+          forever begin
+            @(negedge clk_core);
+            if (rst_core_n) break;
+            rec_tvalid = a_of(word)[0];
+            rec_tdata = a_of(word)[0] ? c_of(word) : random128();
+            bc_valid = a_of(word)[1];
+            bc_block = a_of(word)[1] ? b_of(word)[9:0] : 10'($urandom);
+          end
+          drive_idle();
         end
         default: fail($sformatf("capture line %0d: unknown operation %h", pc, op_of(word)));
       endcase

@@ -18,8 +18,8 @@ OP_END, OP_WRITE, OP_READ, OP_POLL = 0x00, 0x01, 0x02, 0x03
 OP_IDLE, OP_SIGNAL, OP_WAIT = 0x04, 0x06, 0x07
 OP_READY, OP_ARM, OP_EXPECT, OP_WAIT_END = 0x08, 0x09, 0x0A, 0x0B
 OP_WAIT_VALID, OP_RESET, OP_RESET_WAIT, OP_FIGURE = 0x0C, 0x0D, 0x0E, 0x0F
-OP_BEATS = 0x10
-OP_CYCLE, OP_JUNK, OP_HEADER = 0x20, 0x21, 0xFF
+OP_BEATS, OP_TEST_MODE, OP_APB_FIRST = 0x10, 0x11, 0x12
+OP_CYCLE, OP_JUNK, OP_CORE_FIRST, OP_HEADER = 0x20, 0x21, 0x22, 0xFF
 
 ARM_ABORT, ARM_MAYBE = 1, 2
 RESET_CORE, RESET_APB, RESET_BOTH = 1, 2, 3
@@ -89,9 +89,9 @@ class Case:
             self.ctl_op(OP_SIGNAL, flag)
         self.cap.append((op, a, b, c))
 
-    def cycle_op(self, record=None, close=None):
+    def cycle_op(self, record=None, close=None, op=OP_CYCLE):
         valid = int(record is not None) | int(close is not None) << 1
-        self.cap_op(OP_CYCLE, valid, close or 0, record.pack() if record else 0)
+        self.cap_op(op, valid, close or 0, record.pack() if record else 0)
         if record is not None:
             self.index.record(record)
         outcome = None
@@ -369,6 +369,12 @@ class Case:
         # CORE_RESET and CORE_IDLE come through synchronizers that a reset refills.
         self.regs.core_idle = True
         self.regs.core_reset = None
+
+    def apb_first(self, address, data, hold_ps=MIN_RESET_PS):
+        """APB reset, then a write whose setup phase is at the first pclk edge after the release."""
+        self.after_reset(RESET_APB)
+        error = int(self.regs.write(address, data))
+        self.ctl_op(OP_APB_FIRST, address, data & m.MASK32, error | hold_ps << 32)
 
     def quiet(self, cycles=50):
         """Nothing may change while nothing is asked: no phantom report or search end."""
@@ -1468,6 +1474,51 @@ def case_both_resets():
     return case
 
 
+# TEST MODE
+
+def case_test_mode():
+    case = Case("test_mode", seed=111, watchdog_us=200)
+    TAG = 0x7E57_0000
+    FIRST = 0x7E57_F125
+    terms = [term_addr(TAG), term_addr(FIRST), term_window(0, m.MASK32)]
+    table = table_low(lambda h: h & 3)
+    case.ctl_op(OP_TEST_MODE, 1)
+    small_capture(case, 0, 16, TAG, link=1)
+    case.sync()
+    case.configure(terms, table)
+    case.load()
+    case.search(0, 1023)
+    case.search(0, 1023, link_en=True, link=1)
+
+    # With the synchronizer bypassed, a close at the first clk_core edge after the pin rises is
+    # taken and restarts the index there.
+    flag = case.cap_signal()
+    case.wait(flag)
+    case.reset(RESET_CORE, wait=False)
+    go = case.signal()
+    case.cap_wait(go)
+    case.ctl_op(OP_RESET_WAIT)
+    case.after_reset(RESET_CORE)
+    case.cycle_op(case.record(address=FIRST, link=1), close=700, op=OP_CORE_FIRST)
+    small_capture(case, 701, 7, TAG, link=1)
+    case.poll_status()
+    case.sync()
+    assert (case.index.oldest, case.index.count) == (700, 8)
+    case.load()
+    case.search(0, 1023)
+    case.search(0, 1023, link_en=True, link=1)
+
+    # The same for APB, with the setup phase at the first pclk edge after the pin rises
+    case.apb_first(m.ADDR_RANGE, 700 | 703 << 16)
+    case.read(m.ADDR_RANGE)
+    case.poll_status()
+    case.configure(terms, table)
+    case.load()
+    case.search(700, 703)
+    case.end()
+    return case
+
+
 # MIXED RANDOM SCENARIO
 
 def case_mixed(name, seed):
@@ -1516,6 +1567,7 @@ CASE_BUILDERS = {
     "core_reset": case_core_reset,
     "apb_reset": case_apb_reset,
     "both_resets": case_both_resets,
+    "test_mode": case_test_mode,
     "mixed1": lambda: case_mixed("mixed1", 1001),
     "mixed2": lambda: case_mixed("mixed2", 1002),
 }

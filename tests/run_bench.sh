@@ -10,7 +10,7 @@ export TMPDIR=/tmp
 
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(workload basic wrap links closes backpressure core_reset apb_reset both_resets mixed1 mixed2)
+  cases=(workload basic wrap links closes backpressure core_reset apb_reset both_resets test_mode mixed1 mixed2)
 fi
 
 # BUILD
