@@ -270,7 +270,9 @@ module tse_top_tb;
         fail($sformatf("cap_out %h, expected %h", cap_out, cap_history[2'(core_edge - 2)]));
     end
 
-    if (started && scan_out !== '0) fail("scan_out is not low");
+    // scan_out is tied low in the RTL but follows the last flop of each chain in a netlist, so only a
+    // known level is required.
+    if (started && $isunknown(scan_out)) fail("scan_out is unknown");
 
     if (started && !rst_core_n && cand_valid !== 1'b0) fail("cand_valid high while the core is in reset");
 
