@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all bench cases fourstate lint signoff-function signoff-early ci signoff clean
+.PHONY: all bench cases fourstate lint signoff-function signoff-early ci signoff signoff-levels signoff-own clean
 
 all: bench
 
@@ -20,6 +20,8 @@ fourstate:
 # FLOW
 include flow/slice.mk
 include flow/top.mk
+-include tests/scan/scan.mk
+-include scripts/checks.mk
 
 # SIGN-OFF
 signoff-function:
@@ -32,6 +34,25 @@ signoff-early:
 
 ci:
 	bash scripts/ci.sh
+
+# FULL SIGN-OFF
+# Rebuilds both levels from the sources to GDS, runs the sign-off command at
+# each level, and then the project's own checks. It takes hours and runs
+# outside CI. The slice must pass at its own level before the top's levels
+# check can pass.
+signoff: clean
+	$(MAKE) --no-print-directory slice-finish
+	$(MAKE) --no-print-directory slice-abstract
+	$(MAKE) --no-print-directory top-synth top-finish
+	$(MAKE) --no-print-directory -k signoff-levels signoff-own
+
+signoff-levels:
+	signoff run signoff/tse_slice.toml -j 8
+	signoff run signoff/tse_top.toml -j 8
+
+signoff-own:
+	$(MAKE) --no-print-directory -k fourstate scan-chains-slice scan-chains-top \
+	  scan-shift-slice scan-shift-top clock-tree flat-timing grid-margin
 
 clean:
 	rm -rf build/*

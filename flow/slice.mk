@@ -11,10 +11,17 @@ SLICE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TSE_ROOT)/flow/slice/config.mk TSE_ROOT=$(TSE_ROOT) \
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(SLICE_VARIANT) NUM_CORES=$(SLICE_CORES)
 
-# Latest database from the routed stage back to placement
-SLICE_LATEST = $(firstword $(wildcard $(addprefix $(SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+# ECO stage on the routed database, in a flow variant of its own
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/tse_slice/eco
+SLICE_ECO_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TSE_ROOT)/flow/slice/config.mk TSE_ROOT=$(TSE_ROOT) \
+  WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco NUM_CORES=$(SLICE_CORES)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-report slice-abstract
+# Latest database from the ECO back to placement
+SLICE_LATEST = $(firstword $(wildcard $(SLICE_ECO_RESULTS)/6_final.odb \
+  $(addprefix $(SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-eco slice-report slice-abstract
 .PHONY: slice-check-floorplan slice-check-floorplan-bad slice-clean-layout slice-clean
 
 # STAGES
@@ -31,6 +38,23 @@ slice-place:
 
 slice-cts:
 	$(SLICE_ORFS) cts
+
+slice-route:
+	$(SLICE_ORFS) route
+
+# Fill, final report with extracted parasitics, and GDS
+slice-finish:
+	$(SLICE_ORFS) finish
+
+# Scan port buffers, capacitance and hold repair on the routed slice, then
+# the final report and GDS of the ECO variant
+slice-eco: slice-finish
+	mkdir -p $(SLICE_ECO_RESULTS)
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_0_routed.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_0_routed.sdc
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(TSE_ROOT)/flow/slice/eco.tcl \
+	  SLICE_BASE_SPEF=$(SLICE_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
+	$(SLICE_ECO_ORFS) do-6_report do-gds
 
 # Placed timing at the slow corner, and a picture of the layout
 slice-report:

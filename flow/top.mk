@@ -1,15 +1,16 @@
 # TOP LEVEL
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOP_WORK := $(TOP_ROOT)/build/top
+TOP_WORK ?= $(TOP_ROOT)/build/top
+TOP_CORES ?= 4
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/base
 TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
 TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 TOP_SLICE_VIEWS := $(addprefix $(TOP_ROOT)/build/slice/abstract/,tse_slice.lef \
   tse_slice_slow.lib tse_slice_typ.lib tse_slice_fast.lib)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-place-report top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-place-report top-picture \
   top-slice-views top-clean-layout top-clean
 
 # SRAM views with a usable output load limit (see config.mk)
@@ -44,6 +45,13 @@ top-place: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
 
 top-cts: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
 	$(TOP_ORFS) cts
+
+top-route: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
+	$(TOP_ORFS) route
+
+# Fill, final report with extracted parasitics, and GDS with the slices merged
+top-finish: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
+	$(TOP_ORFS) finish
 
 # Slow-corner timing and a picture of the placed top
 top-place-report: top-place

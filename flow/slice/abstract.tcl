@@ -30,6 +30,33 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tse_slice_$view_corner -cell_name tse_slice \
   $::env(SLICE_OUT)/tse_slice_$view_corner.lib
 
+# LEF
+# The bloated obstruction would also cover TopMetal1, where the slice has
+# nothing but its supply pin straps, and the top's straps laid on them would
+# read as shorts. Its TopMetal1 and TopVia1 obstructions are dropped, so the
+# pins alone describe that layer.
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(SLICE_OUT)/tse_slice.lef
+  set lef_path $::env(SLICE_OUT)/tse_slice.lef
+  write_abstract_lef -bloat_occupied_layers $lef_path.full
+  set source [open $lef_path.full r]
+  set target [open $lef_path w]
+  set in_obs 0
+  set skipping 0
+  while {[gets $source line] >= 0} {
+    set word [lindex $line 0]
+    if {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      set in_obs 0
+      set skipping 0
+    } elseif {$in_obs && $word eq "LAYER"} {
+      set skipping [expr {[lindex $line 1] in {TopMetal1 TopVia1}}]
+    }
+    if {!$skipping} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+  file delete $lef_path.full
 }

@@ -10,11 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal1 straps are the slice's supply pins and reach every Metal1 rail
-# through via stacks. Metal5 stays off the cell rows, because straps parallel
+# through via stacks. They run to the die edge, so the top's straps meet
+# them end to end. Metal5 stays off the cell rows, because straps parallel
 # to the rails join none of them and pdngen stops on the channels between.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID

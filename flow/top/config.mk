@@ -54,7 +54,7 @@ export TOP_CHANNEL_WIDTH = 40
 export TOP_EDGE_MARGIN = 12
 export TOP_BAR_MARGIN = 54
 export MAKE_TRACKS = $(TOP_ROOT)/flow/common/tracks.tcl
-export FASTROUTE_TCL = $(TOP_ROOT)/flow/common/fastroute.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
@@ -87,3 +87,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # TopMetal2 is the chip's supply layer, so signals stop at TopMetal1.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+
+# FINISHING
+# Decap cells break rule M1.b next to some cells, so only fillers are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,146 @@
+# SESSION
+# The routed slice from the base run, with both corners loaded and its own
+# extraction read for each.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SLICE_BASE_SPEF)
+}
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# SCAN PORT BUFFERS
+# The scan ports are joined to their chains after the port buffers were
+# placed, so each one still meets a flop directly.
+set buffer_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match {scan_in*} $name] && ![string match {scan_out*} $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / double([$block getDbUnitsPerMicron])}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / double([$block getDbUnitsPerMicron])}]
+  set index [incr buffer_count]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+    -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+}
+puts "eco: $buffer_count scan ports buffered"
+
+# SRAM READ DATA BUFFERS
+# The kit limits an SRAM output to 64 fF, and repair_design leaves macro
+# outputs alone. A read-data bit whose first gate lies over 150 um from its
+# pin gets a buffer beside the pin.
+set dbu [$block getDbUnitsPerMicron]
+set reach_limit [expr {150 * $dbu}]
+set read_buffer_count 0
+foreach inst [$block getInsts] {
+  if {![string match {RM_IHPSG13_*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set reach 0
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} {
+        continue
+      }
+      set load_box [[$load getInst] getBBox]
+      set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+      set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+      set reach [expr {max($reach, abs($load_x - $pin_x) + abs($load_y - $pin_y))}]
+    }
+    if {$reach <= $reach_limit} {
+      continue
+    }
+    set index [incr read_buffer_count]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name eco_read_buffer_$index -net_name eco_read_net_$index
+  }
+}
+puts "eco: $read_buffer_count SRAM outputs buffered"
+
+# REPAIR
+# Capacitance on long read-data and timestamp wires first, then hold with the
+# margin that the extraction's nominal RC leaves to the fast corner.
+repair_design
+repair_timing -hold -hold_margin 0.06 -skip_gate_cloning
+repair_timing -setup -setup_margin 0.0 -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+
+# REROUTE
+# Every net on a new, resized or moved cell loses its wires, so the router
+# takes them again from their new guides.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Rerouted nets can break the antenna rule again, so diodes are added and
+# routed until none is left, three rounds at most.
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+if {[check_antennas] > 0} {
+  error "eco: antenna violations remain after $round rounds"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
