@@ -20,8 +20,8 @@ fourstate:
 # FLOW
 include flow/slice.mk
 include flow/top.mk
--include tests/scan/scan.mk
--include scripts/checks.mk
+include tests/scan/scan.mk
+include scripts/checks.mk
 
 # SIGN-OFF
 signoff-function:
@@ -41,7 +41,7 @@ ci:
 # outside CI. The slice must pass at its own level before the top's levels
 # check can pass.
 signoff: clean
-	$(MAKE) --no-print-directory slice-finish
+	$(MAKE) --no-print-directory slice-eco
 	$(MAKE) --no-print-directory slice-abstract
 	$(MAKE) --no-print-directory top-synth top-finish
 	$(MAKE) --no-print-directory -k signoff-levels signoff-own

@@ -212,9 +212,9 @@ Scan and clock gating
 ---------------------
 
 * Full scan at both levels, with chains for each clock domain and no lockup
-  latches. ``tse_pkg`` sets six chains in each slice, seven for the top's
-  ``clk_core`` flops and three for its ``pclk`` flops, so the top has 34
-  ``scan_in`` and 34 ``scan_out`` ports.
+  latches. ``tse_pkg`` sets eight chains in each slice, eleven for the top's
+  ``clk_core`` flops and six for its ``pclk`` flops, so the top has 49
+  ``scan_in`` and 49 ``scan_out`` ports.
 * The chains of a level stay within 10% of each other in length.
 * The slice's chains leave on the slice's scan ports and run straight to
   top-level ports, so no top-level chain passes through a slice.

@@ -18,7 +18,7 @@ MACROS = {
 }
 ROWS = {"north": ["u_bm_lo", "u_bm_hi"], "south": ["u_ts", "u_ptr"]}
 
-SYNC_FIRST = re.compile(r"stage_q\[0\]|first_q")
+SYNC_FIRST = re.compile(r"(^|\.)u_[a-z0-9_]*sync\.")
 
 failures = []
 

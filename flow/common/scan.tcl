@@ -82,7 +82,7 @@ proc scan_swap {enable_port} {
 # each, west to east. A chain climbs the west half of its stripe and comes
 # back down the east half, so both ends lie near the south edge where the
 # ports are.
-proc scan_stitch {clock_port scan_ins scan_outs {report ""} {sync_first {stage_q\[0\]|first_q}}} {
+proc scan_stitch {clock_port scan_ins scan_outs {report ""} {sync_first {(^|\.)u_[a-z0-9_]*sync\.}}} {
   set block [ord::get_db_block]
   set chains [llength $scan_ins]
   if {$chains != [llength $scan_outs] || $chains == 0} {
@@ -134,7 +134,8 @@ proc scan_stitch {clock_port scan_ins scan_outs {report ""} {sync_first {stage_q
       }
     }
 
-    # A synchronizer's first stage never drives the scan output.
+    # A synchronizer's first stage never drives the scan output. Synthesis
+    # renames the stages, so no flop of a synchronizer ends a chain.
     set end [expr {[llength $order] - 1}]
     for {set index $end} {$index > 0} {incr index -1} {
       if {![regexp $sync_first [string map {\\ {}} [[lindex $order $index] getName]]]} {
