@@ -106,7 +106,8 @@ slice-check-floorplan-bad:
 # Settings in config.mk are no make dependency: after changing one, clear
 # the layout stages and run them again.
 slice-clean-layout:
-	$(SLICE_ORFS) clean_floorplan clean_place clean_cts
+	$(SLICE_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
+	rm -rf $(SLICE_ECO_RESULTS)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

@@ -94,7 +94,7 @@ def find_macros(block):
     return found
 
 
-def check_macros(block, dbu):
+def check_macros(block, dbu, gap):
     core = block.getCoreArea()
     found = find_macros(block)
     boxes = {}
@@ -120,8 +120,9 @@ def check_macros(block, dbu):
         report(first.xMin() == core.xMin(), f"macro/row_{edge}/west",
                f"{names[0]} at x {first.xMin() / dbu:.2f}, flush with the west core edge")
         for west, east in zip(names, names[1:]):
-            report(boxes[west].xMax() == boxes[east].xMin(), f"macro/row_{edge}/{east}",
-                   f"abuts {west} at x {boxes[east].xMin() / dbu:.2f}")
+            spacing = (boxes[east].xMin() - boxes[west].xMax()) / dbu
+            report(abs(spacing - gap) < 1e-6, f"macro/row_{edge}/{east}",
+                   f"{spacing:.2f} um east of {west}, wanted {gap:.2f} um")
     return boxes
 
 
@@ -323,9 +324,12 @@ def main():
     dbu = float(block.getDbUnitsPerMicron())
     print(f"floorplan check of {args.odb}")
 
-    halo = check_settings(read_settings(args.config), tech)
+    settings = read_settings(args.config)
+    halo = check_settings(settings, tech)
+    gap = float(settings.get("SLICE_SRAM_GAP", "nan"))
+    report(gap == gap, "settings/sram_gap", f"SLICE_SRAM_GAP = {settings.get('SLICE_SRAM_GAP', 'unset')}")
     check_utilization(block, dbu)
-    boxes = check_macros(block, dbu)
+    boxes = check_macros(block, dbu, gap)
     check_halos(block, boxes, halo, dbu)
     check_pins(block, boxes, tech, dbu)
     check_wiring(block, tech)

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/slice/results/ihp-sg13g2/tse_slice/base/1_2_yosys.v"
-odb = "build/slice/results/ihp-sg13g2/tse_slice/base/6_final.odb"
-gds = "build/slice/results/ihp-sg13g2/tse_slice/base/6_final.gds"
+odb = "build/slice/results/ihp-sg13g2/tse_slice/eco/6_final.odb"
+gds = "build/slice/results/ihp-sg13g2/tse_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

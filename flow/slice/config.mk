@@ -42,6 +42,9 @@ export MAKE_TRACKS = $(TSE_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(TSE_ROOT)/flow/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
 export MACRO_PLACE_HALO = 20 20
+# The kit's SRAMs draw Metal1 0.06 um inside their outline, so two abutted
+# ones break M1.b (0.18 um). The SRAMs of a row stand six sites apart.
+export SLICE_SRAM_GAP = 2.88
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(SLICE_FLOW)/pins.tcl
 export TAPCELL_TCL = $(SLICE_FLOW)/rows.tcl

@@ -20,10 +20,12 @@ proc slice_macro {wrapper} {
 # ROWS A AND B
 # Row A (bitmaps) lies on the north edge unflipped, pins facing south. Row B
 # (timestamps, pointers) lies on the south edge mirrored about x, pins facing
-# north, so both rows face one logic band. Both start at the west edge.
+# north, so both rows face one logic band. Both start at the west edge, and
+# the second SRAM of a row keeps a small gap from the first.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set gap [expr {round($::env(SLICE_SRAM_GAP) * $dbu)}]
 
 foreach {row orient names} {A R0 {u_bm_lo u_bm_hi} B MX {u_ts u_ptr}} {
   set x [$core xMin]
@@ -39,6 +41,6 @@ foreach {row orient names} {A R0 {u_bm_lo u_bm_hi} B MX {u_ts u_ptr}} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     puts "macro $name [$inst getName] $orient at [expr {$x / $dbu}] [expr {$y / $dbu}]"
-    set x [expr {$x + [$master getWidth]}]
+    set x [expr {$x + [$master getWidth] + $gap}]
   }
 }

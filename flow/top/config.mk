@@ -24,7 +24,7 @@ export SYNTH_BLACKBOXES = tse_slice
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SPINE_SRAM).lef \
   $(wildcard $(SLICE_VIEWS)/tse_slice.lef)
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SPINE_SRAM).gds \
-  $(wildcard $(TOP_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/base/6_final.gds)
+  $(wildcard $(TOP_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/eco/6_final.gds)
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF,
 # which stops repair_design. The flow reads copies with 0.064 pF, the top of
 # the SRAM's own load table, written by flow/top.mk.
@@ -49,7 +49,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 # The die is built around the slice abstract in the floorplan hook.
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die_area.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
-export TOP_SPINE_HEIGHT = 450
+export TOP_SPINE_HEIGHT = 560
 export TOP_CHANNEL_WIDTH = 40
 export TOP_EDGE_MARGIN = 12
 export TOP_BAR_MARGIN = 54

@@ -1,0 +1,60 @@
+Top global route on the 453.6 um spine
+======================================
+
+The first top run to routing (``make top-synth top-finish``, 8 threads,
+commit 3a2ec13 with the slice abstract of the base slice run) used the trial
+floorplan: spine 453.6 um (120 rows), die 3,476.16 x 2,109.24 um, channels
+39.84 um. Placement and the clock tree were clean::
+
+    post-CTS repair    WNS +0.030 ns, 612 hold buffers (worst u_sb_lo A_DIN -1.015 ns)
+    legalization       39,916 cells, delta HPWL 2 %
+
+Global routing then did not converge. The congestion reports of the
+overflow iterations gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - congested gcells
+     - total overflow
+   * - 5
+     - 20,000 (report cut)
+     - 35,340
+   * - 10
+     - 17,177
+     - 29,366
+   * - 15
+     - 20,000 (report cut)
+     - 31,216
+
+The run was stopped at iteration 17 of 30.
+
+Cause
+-----
+
+At iteration 10, 12,231 of the overflow was horizontal in the spine, almost
+all of it between x = 1,500 and 3,000 um, and a further 8,800 was horizontal
+over the slices, where the abstract leaves no horizontal track, so these are
+spine nets pushed out by the router. The nets listed there are 1.2 mm
+spine wires, for example buffer chains from x = 1,971 to 3,192 um at
+y = 1,263 um. The flop placement shows why the spine is short of horizontal
+tracks there: ``u_apb_regs`` (2,679 flops) and ``u_search_ctrl`` (2,801)
+each spread over 2,400 um of the spine, with the qualified configuration
+copy between them, while ``u_sb_hi`` (784.48 x 64.36 um) takes Metal1 to
+Metal4 out of the band beside them. The spine rows were 61.7 % full after
+placement. Counted per gcell column in the worst stretch, demand was about
+11 % above the horizontal capacity of Metal3 and Metal5.
+
+Fix
+---
+
+* The spine grows from 120 to 149 rows (``TOP_SPINE_HEIGHT`` 560, rounded
+  up to 563.22 um), which brings its rows to about 50 % and adds 24 % to
+  every horizontal layer across it. The die becomes 3,476.16 x 2,218.86 um.
+* The top gets its own routing adjustments (``flow/top/fastroute.tcl``):
+  Metal3 keeps 65 % of its tracks instead of 50 %, Metal2 40 %, Metal4 and
+  above 85 %.
+
+Together these give about 37 % more horizontal capacity per column. The
+run on the taller spine is recorded in the runs table.
