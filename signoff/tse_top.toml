@@ -59,3 +59,63 @@ input_ns = [0.0, 2.7]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# CROSSINGS
+# Commands and their acknowledgements cross as toggles, each through a
+# tse_sync chain and an edge flop.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.load_toggle", "u_apb_regs.start_toggle", "u_apb_regs.status_request_toggle", "u_search_ctrl.core_idle", "u_search_ctrl.load_done_toggle", "u_search_ctrl.search_end_toggle", "u_search_ctrl.status_ack_toggle"]
+reason = "LOAD, START and status request toggles into clk_core, and the idle level and done and acknowledge toggles into pclk, each through tse_sync"
+
+# Each reset is released through its own synchronizer in its own domain and
+# reaches the other domain through another one, as a synchronous clear.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_q", "u_core_reset_sync.second_q"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through tse_reset_sync in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_q", "u_apb_reset_sync.second_q"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through tse_reset_sync in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_apb_regs.u_rst_core_sync.stage_q"]
+modes = ["func"]
+reason = "core reset seen in pclk through tse_sync, as the synchronous clear that refuses LOAD and START"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_search_ctrl.u_presetn_sync.stage_q"]
+modes = ["func"]
+reason = "APB reset seen in clk_core through tse_sync, as the synchronous clear that aborts a search"
+
+# Configuration written over APB is held: writes are refused from LOAD until
+# the next search ends, and START values until that search ends, so the core
+# copies them only after the synchronized toggle.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.gen_term[*].u_address_hi.value", "u_apb_regs.gen_term[*].u_address_lo.value", "u_apb_regs.gen_term[*].u_id_op.value", "u_apb_regs.gen_term[*].u_fields.value", "u_apb_regs.gen_term[*].u_win_hi.value", "u_apb_regs.gen_term[*].u_win_lo.value", "u_apb_regs.gen_table[*].u_word.value"]
+reason = "term values, windows and the truth table, held while LOAD runs and copied by clk_core after the LOAD toggle is synchronized"
+
+# The core clips the range against the held blocks in every cycle, so its
+# registers follow RANGE and LINK without an enable. The values are static
+# by the time START arrives: the host writes them first, START takes three
+# synchronizer cycles, and writes to them are refused while a search runs.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.range_lo", "u_apb_regs.range_hi", "u_apb_regs.link", "u_apb_regs.link_enable"]
+reason = "quasi-static range and link, written before START and refused while a search runs; the clipped copies in clk_core settle before the synchronized START toggle uses them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_search_ctrl.status_word"]
+reason = "capture status word, held in clk_core after a status request and taken by pclk after the acknowledge toggle is synchronized"
