@@ -25,8 +25,8 @@ include scripts/checks.mk
 
 # SIGN-OFF
 signoff-function:
-	signoff run signoff/tse_slice.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci/tse_slice
-	signoff run signoff/tse_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci/tse_top
+	signoff run signoff/tse_slice.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-ci/tse_slice
+	signoff run signoff/tse_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-ci/tse_top
 
 signoff-early:
 	signoff run signoff/tse_slice.toml --early $(SLICE_PLACED_ODB) -j 8 --out build/signoff-early/tse_slice

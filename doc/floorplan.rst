@@ -40,36 +40,38 @@ Slice
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 784.48 x 118.78
      - R0
-     - 2.88, 601.94
+     - 2.88, 648.56
    * - ``u_bm_hi``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 784.48 x 118.78
      - R0
-     - 787.36, 601.94
+     - 790.24, 648.56
    * - ``u_ts``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 784.48 x 118.78
      - MX
-     - 2.88, 2.52
+     - 2.88, 3.78
    * - ``u_ptr``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 416.64 x 118.78
      - MX
-     - 787.36, 2.52
+     - 790.24, 3.78
 
 The kit's SRAMs have all signal pins on one long edge (Metal2) and their
 supply pins as Metal4 stripes across the whole macro. Row A, the two bitmap
 SRAMs, lies on the outer edge with its pins facing down into the logic band.
 Row B, timestamps and pointers, lies on the spine side and is flipped so that
 its pins face up into the same band. No signal has to cross an SRAM. The
-macros are flush with the west, north and south core edges and abut within a
-row, and they are only flipped, never turned. A 20 um halo surrounds each
+macros are flush with the west, north and south core edges, and they are only
+flipped, never turned. Within a row the second SRAM stands 2.88 um (six
+sites) east of the first, because the kit's SRAMs draw Metal1 0.06 um inside
+their outline and two abutted ones break M1.b. A 20 um halo surrounds each
 row.
 
-The core is 1,700.16 x 718.2 um (3,542 sites by 190 rows of ``CoreSite``,
-0.48 x 3.78 um) inside a die of 1,705.92 x 723.24 um. The small margin keeps
+The core is 1,700.16 x 767.34 um (3,542 sites by 202 rows of ``CoreSite``,
+0.48 x 3.78 um) inside a die of 1,705.92 x 771.12 um. The small margin keeps
 the Metal1 rails off the die edge, where they would become pins. The logic
-band between the halos is 441 um high (116 full rows). Beside row A lies a
+band between the halos is 490 um high (129 full rows). Beside row A lies a
 111 um wide pocket, and beside row B the region behind the pin window, which
 holds the port registers.
 
@@ -85,8 +87,8 @@ standard-cell area plus macro area over core area.
 
    * - item
      - figure
-   * - row B, ``u_ts`` and ``u_ptr`` abutted
-     - 1,201.12 um
+   * - row B, ``u_ts`` and ``u_ptr`` with the 2.88 um gap
+     - 1,204.0 um
    * - halo beside row B
      - 20 um
    * - 197 pins at about 2.4 um (every fifth track, Metal2 and Metal4 in
@@ -108,15 +110,31 @@ standard-cell area plus macro area over core area.
    * - core height = (cells + SRAM) / (0.52 x 1,700.16 um)
      - 719.1 um, set to 190 rows (718.2 um)
 
-At the estimate the slice core is 52.1% full. The trial netlist at ten terms
-placed 345,805 um2 of cells, so the core was grown to 202 rows (1,700.16 x
-767.34 um, die 1,705.92 x 771.12 um), which gave 52.0% after placement
-(runs, Slice placement at ten terms). The cell area is an estimate
-from the planned cell count (15,000 a slice). At RTL freeze the height is
-recomputed from the placed cell area of the frozen RTL with the same formula
-and the width held, and the floorplan check holds the placed slice to 52%.
-The placeable area outside the macros and halos is about 831,000 um2, so the
-cells fill it to about 37%.
+At the estimate the slice core is 52.1% full. The frozen RTL at ten terms
+places more cells than the estimate, so the height was recomputed from the
+placed cell area with the same formula and the width held.
+
+.. list-table:: Slice outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - placed standard-cell area (``make slice-place``, commit 2bce546)
+     - 345,195 um2
+   * - SRAM area
+     - 329,030 um2
+   * - core height = (cells + SRAM) / (0.52 x 1,700.16 um)
+     - 762.6 um, set to 202 rows (767.34 um)
+   * - core
+     - 1,700.16 x 767.34 um (1,298,174 um2)
+   * - die
+     - 1,705.92 x 771.12 um
+   * - utilization after placement
+     - 51.9%
+
+The floorplan check holds the placed slice to 52% within 3 points. After the
+clock tree, hold repair and the ECO stage the same outline holds 58% (runs,
+Slice to GDS and its ECO stage).
 
 Pins
 ~~~~
@@ -234,15 +252,19 @@ x = 1,236 to 2,240 um on both faces of the spine.
      - clearance for the Metal3 and Metal5 pins
      - 12 um
 
-Measured at the trial placement
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Measured outline
+~~~~~~~~~~~~~~~~
 
 The top's own logic came out at about twice its estimate (36,477 placed cells
-in the spine, 827,747 um2), so the trial floorplan differs from the figures
-above. The spine is 453.6 um high, the supply-bar margins are 56.7 um, and with
-the 202-row slice the die is 3,476.16 x 2,109.24 um. The spine rows are 61.7%
-full. The channels stay at 40 um. These figures come from the top's placement
-run (runs, index) and are replaced at RTL freeze.
+in the spine, 827,747 um2), so the floorplan differs from the figures above.
+On a 453.6 um spine the rows were 61.7% full and global routing did not
+converge (runs, Top global route on the 453.6 um spine). The spine is
+therefore 149 rows, 563.22 um, which brings its rows to about 50%. With the
+202-row slice and supply-bar margins of 56.7 um the die is
+3,476.16 x 2,218.86 um and the core 3,451.68 x 2,105.46 um. The channels
+stay at 39.84 um. The slices lie at (12, 1,391.04) R0, (1,757.76, 1,391.04)
+MY, (12, 56.7) MX and (1,757.76, 56.7) R180, and the superblock SRAMs at
+(441.12, 1,076.88) and (2,250.24, 1,076.88).
 
 Spine
 ~~~~~

@@ -56,5 +56,28 @@ Fix
   Metal3 keeps 65 % of its tracks instead of 50 %, Metal2 40 %, Metal4 and
   above 85 %.
 
-Together these give about 37 % more horizontal capacity per column. The
-run on the taller spine is recorded in the runs table.
+Together these give about 37 % more horizontal capacity per column.
+
+Second run: 563.22 um spine
+---------------------------
+
+On the taller spine (die 3,476.16 x 2,218.86 um) the overflow fell to
+14,750, 12,665, 6,042 and 5,528 at iterations 5, 10, 15 and 20, and then
+stalled, so the run was stopped at iteration 21. At iteration 5 about 5,600
+of it was vertical in the spine at x = 750 to 1,250 um, around ``u_sb_lo``
+halfway up the spine, where nothing can cross the SRAM's Metal1 to Metal4.
+By iteration 20 almost all of it (5,016) was horizontal in the spine at
+x = 2,250 to 2,500 um, spread over the whole height, where ``u_sb_hi``
+starts. 1,898 nets cross x = 2,375 um there, against about 2,000 horizontal
+tracks left by the adjustments and the SRAM.
+
+Third and fourth runs
+---------------------
+
+* The superblock SRAMs move from the middle of the spine to its faces:
+  ``u_sb_lo`` against the south slices (MX), ``u_sb_hi`` against the north
+  slices (R0), pins toward the middle. No route has to cross them, and the
+  middle of the spine keeps every horizontal track.
+* A fourth run adds a 601.02 um spine (159 rows) and routing adjustments of
+  0.25 on Metal3 and 0.1 from Metal4 up, in case the SRAM move alone is not
+  enough.

@@ -3,9 +3,9 @@ Runs
 
 One row for each flow run that decided something. Figures are the flow's own
 reports at the slow corner (1.08 V, 125 C) with 5 % derates and the
-specification's uncertainty, before parasitic extraction, so they are
-estimates until the sign-off run. Overflow and DRC are blank where the run
-stopped before global or detailed routing.
+specification's uncertainty, before parasitic extraction unless the row names
+a sign-off run, so they are estimates until then. Overflow and DRC are blank
+where the run stopped before global or detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +70,43 @@ stopped before global or detailed routing.
      - -
      - 827,747 um2 (spine)
      - 04-top-placement.rst
+   * - slice, base run to GDS (commit 3a2ec13)
+     - tse_slice
+     - 6_final
+     - +0.279 ns (sign-off, slow)
+     - 0
+     - -0.044 ns (sign-off, fast), 1 endpoint
+     - 0
+     - 0 router; kit deck 202 M1.b at abutted SRAMs
+     - 417,140 um2
+     - 05-slice-route.rst
+   * - slice, base run and ECO stage
+     - tse_slice
+     - eco 6_final
+     - 0 (flow, worst +0.30 ns)
+     - 0
+     - 0 misses (flow)
+     - 0
+     - 0
+     - 420,489 um2
+     - 05-slice-route.rst
+   * - top, 453.6 um spine
+     - tse_top
+     - 5_1_grt, stopped
+     - +0.030 ns after CTS repair
+     - -
+     - repaired, 612 buffers
+     - 29,366 to 35,340, not converging
+     - -
+     - -
+     - 06-top-global-route.rst
+   * - top, 563.22 um spine, SRAMs halfway up
+     - tse_top
+     - 5_1_grt
+     - -0.008 ns after CTS repair
+     - -
+     - repaired, 689 buffers
+     - 14,750, 12,665, 6,042, 5,528 at iterations 5 to 20, stopped
+     - -
+     - -
+     - 06-top-global-route.rst

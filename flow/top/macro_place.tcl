@@ -60,9 +60,11 @@ foreach mterm [$master getMTerms] {
 }
 
 # SUPERBLOCK SRAMS
-# The two SRAMs sit halfway up the spine, one each side of the pin windows,
-# pins facing south. u_sb_lo goes west beside the north-west window, u_sb_hi
-# east beside the north-east one, each behind its halo.
+# Each SRAM lies along one face of the spine, outside the pin windows and
+# behind its halo, with its pins facing the spine's middle. u_sb_lo goes west
+# against the south slices (MX), u_sb_hi east against the north slices (R0).
+# Nothing above or below them needs to cross, so they cut no vertical route,
+# and the horizontal tracks through the middle of the spine stay whole.
 proc macro_place_sram {wrapper} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -78,19 +80,21 @@ proc macro_place_sram {wrapper} {
 
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo [expr {round($halo_x * $dbu)}]
-set spine_middle [expr {($south_y + $slice_height + $north_y) / 2}]
+set halo_vertical [expr {round($halo_y * $dbu)}]
+set row [expr {round(3.78 * $dbu)}]
 
 set sram_lo [macro_place_sram u_sb_lo]
 set sram_hi [macro_place_sram u_sb_hi]
 set sram_width [[$sram_lo getMaster] getWidth]
-set sram_y [expr {$spine_middle - [[$sram_lo getMaster] getHeight] / 2}]
-set sram_y [expr {$sram_y / round(0.42 * $dbu) * round(0.42 * $dbu)}]
+set sram_height [[$sram_lo getMaster] getHeight]
 set lo_x [expr {($west_x + $window_west - $halo - $sram_width) / $site * $site}]
 set hi_x [expr {($east_x + $slice_width - $window_west + $halo + $site - 1) / $site * $site}]
+set lo_y [expr {($south_y + $slice_height + $halo_vertical + $row - 1) / $row * $row}]
+set hi_y [expr {($north_y - $halo_vertical - $sram_height) / $row * $row}]
 
-foreach inst [list $sram_lo $sram_hi] x [list $lo_x $hi_x] {
-  $inst setOrient R0
-  $inst setLocation $x $sram_y
+foreach inst [list $sram_lo $sram_hi] x [list $lo_x $hi_x] y [list $lo_y $hi_y] orient {MX R0} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  puts [format "macro_place: %s R0 at %.2f %.2f" [$inst getName] [expr {$x / $dbu}] [expr {$sram_y / $dbu}]]
+  puts [format "macro_place: %s %s at %.2f %.2f" [$inst getName] $orient [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }

@@ -83,8 +83,9 @@ add_pdn_connect -grid spine -layers {Metal1 TopMetal1}
 add_pdn_connect -grid spine -layers {Metal5 TopMetal1}
 
 # SUPERBLOCK SRAMS
-# Their supply pins run upright on Metal4: VDD! over the lower 38.8 um,
-# VDDARRAY! over the upper 18.9 um and VSS! over the whole height. Five
+# Their supply pins run upright on Metal4: VDD! over the 38.8 um next to
+# the signal pins, VDDARRAY! over the far 18.9 um and VSS! over the whole
+# height, so the stripes span the macro in either orientation. Five
 # pairs of Metal5 stripes cross both bands and meet the TopMetal1 columns.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist \
   -grid_over_pg_pins -halo 0
