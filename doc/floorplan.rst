@@ -214,11 +214,11 @@ Top level
    * - ``u_sb_lo``, ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 784.48 x 64.36
      - R0
-     - x about 441, halfway up the spine, west of the pin windows
+     - x about 444, against the south-west slice, west of the pin windows
    * - ``u_sb_hi``, ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 784.48 x 64.36
      - R0
-     - x about 2,250, halfway up the spine, east of the pin windows
+     - x about 2,247, against the north-east slice, east of the pin windows
 
 The four slices are one abstract. Mirrored this way, each keeps row B on the
 spine side and its pin window at the centre, so the four windows span
@@ -258,22 +258,26 @@ Measured outline
 The top's own logic came out at about twice its estimate (36,477 placed cells
 in the spine, 827,747 um2), so the floorplan differs from the figures above.
 On a 453.6 um spine the rows were 61.7% full and global routing did not
-converge (runs, Top global route on the 453.6 um spine). The spine is
-therefore 149 rows, 563.22 um, which brings its rows to about 50%. With the
-202-row slice and supply-bar margins of 56.7 um the die is
-3,476.16 x 2,218.86 um and the core 3,451.68 x 2,105.46 um. The channels
-stay at 39.84 um. The slices lie at (12, 1,391.04) R0, (1,757.76, 1,391.04)
-MY, (12, 56.7) MX and (1,757.76, 56.7) R180, and the superblock SRAMs at
-(441.12, 1,076.88) and (2,250.24, 1,076.88).
+converge, and on a 563.22 um spine with the superblock SRAMs halfway up it
+still stalled (runs, Top global route on the 453.6 um spine). The spine is
+therefore 159 rows, 601.02 um, and the two SRAMs lie against the slices, so
+no route has to cross them. With the 202-row slice and supply-bar margins of
+56.7 um the die is 3,476.16 x 2,256.66 um and the core 3,451.68 x 2,143.26 um.
+The channels stay at 39.84 um. The slices lie at (12, 1,428.84) R0,
+(1,757.76, 1,428.84) MY, (12, 56.7) MX and (1,757.76, 56.7) R180.
+``u_sb_lo`` lies at (444.48, 842.94) MX against the south-west slice and
+``u_sb_hi`` at (2,246.88, 1,349.46) R0 against the north-east one, each one
+row beyond its 10 um halo.
 
 Spine
 ~~~~~
 
 * West end: port buffers, the record hasher and capture stage 1.
-* The two superblock SRAMs sit halfway up the spine, one on each side of the
-  pin windows, with their pins facing south. Their read registers sit at
-  their pins. Keeping them off the centre leaves Metal1 to Metal4 free where
-  the capture band, the 788 slice pins and the central units meet.
+* The two superblock SRAMs lie against the slices, one on each side of the
+  pin windows, with their pins facing the middle of the spine. Their read
+  registers sit at their pins. Keeping them off the centre leaves Metal1 to
+  Metal4 free where the capture band, the slice pins and the central units
+  meet.
 * Centre, between the pin windows: the summary builder, search controller,
   level-1 scan, merger and the APB registers, and the roots of both clock
   trees.

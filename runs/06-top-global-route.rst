@@ -81,3 +81,16 @@ Third and fourth runs
 * A fourth run adds a 601.02 um spine (159 rows) and routing adjustments of
   0.25 on Metal3 and 0.1 from Metal4 up, in case the SRAM move alone is not
   enough.
+
+Both were started from the same slice abstract. The fourth run reached zero
+overflow on its first pass::
+
+    Metal2  45.96 %   Metal3  52.01 %   Metal4  19.69 %   Metal5  35.26 %
+    TopMetal1  0.23 %   Total  35.21 %   overflow 0 / 0 / 0
+
+The third run (563.22 um spine, Metal3 at 0.35) was still converging when it
+was stopped to free its cores for the fourth one's detailed routing: total
+overflow 373 at iteration 5 and 179 at iteration 10. The SRAM move is
+therefore the main cure, and the taller spine and the lighter adjustments
+the margin. The flow now holds the fourth run's settings: a 601.02 um spine
+(159 rows), die 3,476.16 x 2,256.66 um.

@@ -88,10 +88,12 @@ puts "eco: $read_buffer_count SRAM outputs buffered"
 
 # REPAIR
 # Capacitance on long read-data and timestamp wires first, then hold with the
-# margin that the extraction's nominal RC leaves to the fast corner.
+# margin that the extraction's nominal RC leaves to the fast corner. Sign-off
+# takes 1.12 times that capacitance at the slow corner and counts the antenna
+# diodes added below, so setup is repaired to 0.2 ns.
 repair_design
 repair_timing -hold -hold_margin 0.06 -skip_gate_cloning
-repair_timing -setup -setup_margin 0.0 -skip_gate_cloning
+repair_timing -setup -setup_margin 0.2 -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 

@@ -49,7 +49,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 # The die is built around the slice abstract in the floorplan hook.
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die_area.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
-export TOP_SPINE_HEIGHT = 560
+export TOP_SPINE_HEIGHT = 600
 export TOP_CHANNEL_WIDTH = 40
 export TOP_EDGE_MARGIN = 12
 export TOP_BAR_MARGIN = 54

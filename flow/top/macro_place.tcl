@@ -89,8 +89,10 @@ set sram_width [[$sram_lo getMaster] getWidth]
 set sram_height [[$sram_lo getMaster] getHeight]
 set lo_x [expr {($west_x + $window_west - $halo - $sram_width) / $site * $site}]
 set hi_x [expr {($east_x + $slice_width - $window_west + $halo + $site - 1) / $site * $site}]
-set lo_y [expr {($south_y + $slice_height + $halo_vertical + $row - 1) / $row * $row}]
-set hi_y [expr {($north_y - $halo_vertical - $sram_height) / $row * $row}]
+# One row more than the halo, since the legalizer's padding check fails a
+# slice whose halo reaches the SRAM's row.
+set lo_y [expr {($south_y + $slice_height + $halo_vertical + $row - 1) / $row * $row + $row}]
+set hi_y [expr {($north_y - $halo_vertical - $sram_height) / $row * $row - $row}]
 
 foreach inst [list $sram_lo $sram_hi] x [list $lo_x $hi_x] y [list $lo_y $hi_y] orient {MX R0} {
   $inst setOrient $orient
