@@ -213,7 +213,7 @@ Top level
      - 1,757.76, 41.58
    * - ``u_sb_lo``, ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 784.48 x 64.36
-     - R0
+     - MX
      - x about 444, against the south-west slice, west of the pin windows
    * - ``u_sb_hi``, ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 784.48 x 64.36
