@@ -28,14 +28,22 @@ $(TOP_WORK)/tse_slice_ports.sv: $(TOP_ROOT)/rtl/tse_slice.sv $(TOP_ROOT)/flow/to
 	mkdir -p $(TOP_WORK)
 	python3 $(TOP_ROOT)/flow/top/slice_ports.py $< $@
 
-top-synth: $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
+top-synth: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
 	$(TOP_ORFS) synth
 
 # The floorplan is built around the slice abstract, so it must exist first.
+# The slice master is copied into the top's first database, so an abstract
+# whose content changed restarts the top from that database.
 top-slice-views:
 	@for view in $(TOP_SLICE_VIEWS); do \
 	  test -f $$view || { echo "$$view is missing: run make slice-abstract first"; exit 1; }; \
 	done
+	@mkdir -p $(TOP_WORK)
+	@sha256sum $(firstword $(TOP_SLICE_VIEWS)) | cut -d' ' -f1 > $(TOP_WORK)/slice_lef.new
+	@if ! cmp -s $(TOP_WORK)/slice_lef.new $(TOP_WORK)/slice_lef.sha256; then \
+	  echo "top-slice-views: new slice abstract, the top restarts from 1_synth.odb"; \
+	  rm -f $(TOP_RESULTS)/1_synth.odb; mv $(TOP_WORK)/slice_lef.new $(TOP_WORK)/slice_lef.sha256; \
+	else rm -f $(TOP_WORK)/slice_lef.new; fi
 
 top-floorplan: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
 	$(TOP_ORFS) floorplan

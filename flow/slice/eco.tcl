@@ -27,11 +27,14 @@ foreach bterm [$block getBTerms] {
   if {![string match {scan_in*} $name] && ![string match {scan_out*} $name]} {
     continue
   }
+  # An input is buffered when every load is a buffer, an output when its
+  # driver is one.
   set net [$bterm getNet]
-  set buffered 0
+  set buffered 1
   foreach iterm [$net getITerms] {
-    if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
+    set is_buffer [string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      set buffered [expr {$buffered && $is_buffer}]
     }
   }
   if {$buffered} {
@@ -90,8 +93,9 @@ puts "eco: $read_buffer_count SRAM outputs buffered"
 # Capacitance on long read-data and timestamp wires first, then hold with the
 # margin that the extraction's nominal RC leaves to the fast corner. Sign-off
 # takes 1.12 times that capacitance at the slow corner and counts the antenna
-# diodes added below, so setup is repaired to 0.2 ns.
-repair_design
+# diodes added below, so setup is repaired to 0.2 ns and slew and
+# capacitance to 80 % of their limits.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.06 -skip_gate_cloning
 repair_timing -setup -setup_margin 0.2 -skip_gate_cloning
 detailed_placement

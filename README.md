@@ -16,30 +16,47 @@ design review).
 
 ## Status
 
-This is the trial netlist: the full RTL at ten terms, its bench, and both
-levels up to placement. It is **not signed off**. Routing, GDS and the full
-sign-off run have not been done yet.
+This is the first full pass: both levels are taken to GDS and through the
+sign-off command. It is **not signed off**. RTL is frozen (see below); what
+is still open stands in `signoff/pending` and in the table.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | search of [0,1023], one block in four a candidate | at most 530 cycles | 524 cycles | bench `test=workload`, commit c3b8ce1 | met |
 | the same search with a link over a full chain | at most 530 cycles | 523 cycles | bench `test=workload`, commit c3b8ce1 | met |
 | search that level 1 prunes entirely | at most 100 cycles | 74 cycles | bench `test=workload`, commit c3b8ce1 | met |
-| bench, both levels | BENCH PASS in every run | 11 of 11 runs pass | `signoff run --only lock,design,bench`, commit c3b8ce1 | met |
-| mutants, top level | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, commit c3b8ce1 | met, 3 survivors listed in runs/03 |
-| mutants, slice level | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run --only mutants`, commit bca1115 | met, survivors listed |
+| bench, both levels | every run passes | 12 of 12 runs | `signoff run`, commit aa1e773 | met |
+| coverage, both levels | 90 % of lines and branches | top 100 % and 100 %, slice 100 % and 100 % | `signoff run --only coverage`, commit aa1e773 | met |
+| mutants, top level | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, commit aa1e773 | met, survivors in runs/03 |
+| mutants, slice level | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | full slice sign-off, commit 3880d39 | met, survivors in runs/03 |
 | four-state reset simulation | no unknown control output after reset | pass; fails on a broken copy | `make fourstate` | met |
 | NUM_TERMS | 6 to 10, nearest the cell estimates | 10 | runs/01-num-terms.rst | set |
-| slice utilization at RTL freeze | 52 % | 52.0 % placed on a 202-row core | `make slice-place`, runs/02 | met at placement, RTL not frozen |
-| slice placed setup WNS, slow corner | no worse than -0.375 ns | +0.147 ns | `make slice-place`, runs/02 | met |
-| top placed setup WNS, slow corner | no worse than -0.375 ns | +0.082 ns | `make top-place`, commit 9ea510b | met |
-| channels between slices | at most 40 um | 39.84 um | `make top-place` | met |
-| slice scan chains balanced | within 10 % | 8 chains of 473 to 474 | `make slice-check-floorplan` | met |
+| slice utilization at RTL freeze | 52 % | 51.9 % placed (345,195 um2 cells, 329,030 um2 SRAM, core 1,700.16 x 767.34 um) | `make slice-check-floorplan`, commit 2bce546 | met |
+| channels between slices | at most 40 um | 39.84 um | top run, commit 3880d39 | met |
+| scan chains balanced, slice | within 10 % | 8 chains of 473 to 474 (0.2 %) | `make scan-chains-slice`, routed slice | met |
+| scan chains balanced, top | within 10 % | 17 own chains of 446 to 486 (8.2 %) | `make scan-chains-top`, first top run's 4_cts | met on the clocked top; routed top not yet checked |
+| scan shift simulation | every chain returns its pattern | slice 8 of 8 (routed); whole chip 49 of 49 (first top run's 4_cts) | `make scan-shift-slice`, `make scan-shift-top` | met where run |
+| slice setup and hold, both modes, extracted, slow and fast | no negative slack | see runs table; the last ECO is being signed off | `signoff run signoff/tse_slice.toml` | open |
+| slice DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass (base run) | full slice sign-off, commit 3a2ec13 | met on the base run |
+| slice static IR drop at workload power | 0.6 % (locked) | 0.08 % (VSS), power 14.7 mW | full slice sign-off, commit 3880d39 | met |
+| static IR drop at 1.25 x workload power, both levels added | 2 % per rail | slice alone 0.108 % VDD, 0.097 % VSS (base run); top not yet run | `make grid-margin-slice` | open until the top runs |
+| electromigration at 1.25 x workload power | under 70 % of the LEF DC limit | slice worst 20.0 % (Metal1); top not yet run | `make grid-margin-slice` | open until the top runs |
+| top global route | no overflow | 0 on a 601.02 um spine | runs/06, commit 3880d39 | met |
+| top setup and hold, DRC, LVS, IR | as above | top sign-off not finished | - | open |
+| flat timing across the hierarchy | no negative slack | slice alone only | `make flat-timing` | open |
 | top's own cell count | about 13,000 | about 26,800 synthesized at ten terms | runs/01-num-terms.rst | open, twice the estimate |
-| setup and hold in both modes, extracted, both corners | no negative slack | not run | - | open |
-| static IR drop at 1.25 x workload power | 2 % (top 1.0 %, slice 0.6 % at workload power) | not run | - | open |
-| electromigration | under 70 % of the LEF DC limit | not run | - | open |
-| DRC, LVS, antennas | clean | not run | - | open |
+
+## RTL freeze
+
+RTL is frozen at commit c3b8ce1 (the last change to `rtl/`): coverage is
+100 % of lines and branches at both levels and the bench passes on RTL and
+on the routed slice netlist. The slice outline that gives 52 % is the 202-row
+core of 1,700.16 x 767.34 um in a die of 1,705.92 x 771.12 um (placed
+standard cells 345,195 um2, SRAM 329,030 um2, `make slice-place` at commit
+2bce546, doc/floorplan.rst). The top's outline that follows is a die of
+3,476.16 x 2,256.66 um with a 601.02 um spine (runs/06). From here an RTL
+change needs a reason from a report, a review or a failing test, and CI runs
+coverage.
 
 ## Building
 
@@ -53,26 +70,31 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make slice-place`, `make slice-abstract` | the slice to placement, and its LEF and Liberty views |
-| `make top-place` | the top to placement on the slice views |
+| `make slice-finish`, `make slice-eco` | the slice to GDS, then the ECO stage on the routed database |
+| `make top-place`, `make top-finish` | the top on the slice views, to placement or to GDS |
+| `make scan-chains-slice`, `scan-chains-top`, `scan-shift-slice`, `scan-shift-top` | chain trace and balance, and the shift simulation |
+| `make clock-tree`, `make flat-timing`, `make grid-margin` | skew and insertion, flat timing, IR at 1.25 x and electromigration |
+| `make signoff` | rebuilds both levels from a clean tree to GDS and runs `signoff` and the checks above (hours) |
 | `make slice-check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `make ci` | the test command that CI runs |
 
-The test command is `make ci`. It runs the bench and mutants at both levels
-through `signoff`, the slice flow to placement, the floorplan check and its
+The test command is `make ci`. It runs the bench, coverage and mutants at
+both levels through `signoff`, the slice flow to placement, the floorplan check and its
 failing case, the top synthesis, and `signoff run --early` on both levels.
 
 ## Open items
 
-- Routing, GDS and the full sign-off at both levels have not been run, so
-  nothing here is signed off.
-- The slice abstract carries a TopMetal1 obstruction over the whole block,
-  and its straps stop 3.2 to 3.6 um short of the block edges. The top's
-  TopMetal1 columns over those straps will read as shorts once routed, so
-  the abstract must leave the straps free and run them to the edge.
-- The kit's SRAM Liberty gives `A_DOUT` a maximum capacitance of 6.4e-14 pF.
-  The top flow reads a run-time copy with 0.064 pF; the sign-off's electrical
-  check will need the pins listed or the same correction.
+- Nothing is signed off. The full sign-off ran at the slice; at the top it
+  had not finished when this was written. Misses stand in `signoff/pending`
+  with their figures.
+- The kit's SRAM Liberty gives `A_DOUT` a maximum capacitance that sign-off
+  reads as 64 fF. The slice's ECO stage buffers every read-data bit whose
+  first gate lies over 150 um away; the top has no such stage yet.
+- RANGE and LINK cross into `clk_core` without an enable from the START
+  synchronizer. They are listed as a quasi-static crossing (scheme other),
+  which the sign-off command does not verify.
 - The top's own logic is about twice the 13,000-cell estimate, so the spine
-  is 453.6 um high and the die 3,476.16 x 2,109.24 um instead of about
+  is 601.02 um high and the die 3,476.16 x 2,256.66 um instead of about
   3,500 x 1,840 um.
-- Bench survivors of the mutant draws are listed in `runs/03-bench-and-mutants.rst`.
+- Bench survivors of the mutant draws are listed in
+  `runs/03-bench-and-mutants.rst`.
