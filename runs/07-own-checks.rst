@@ -82,6 +82,11 @@ late arrivals in ns:
      - 0.782
      - 0.087
 
+On the slice's last ECO database (commit 411150e, sign-off extraction of
+``build/signoff-eco3``) the flops span 1.306 to 1.604 ns (skew 0.298 ns)
+at the slow corner and 0.604 to 0.735 ns (0.131 ns) at the fast one, the
+SRAM clock pins 1.392 to 1.634 ns and 0.648 to 0.748 ns.
+
 On the first top run's clocked database (placement parasitics only),
 ``clk_core`` flops spread 0.589 ns at the slow corner, the slices' clock
 pins 0.116 ns, and top and slice flops together 0.733 ns. The tree builder
@@ -101,6 +106,15 @@ Grid margin
 * Electromigration at 1.25 times the current: worst Metal1 20.0 % of the
   DC limit, Via1 to Via4 3.4 %, TopVia1 2.4 %, Metal4 and Metal5 about
   0.1 %.
+
+On the last ECO database (power 14.690 mW, sign-off IR 0.0812 %)::
+
+    rail   slice mV   sum x1.25 mV   % supply   budget %
+    VDD    0.97       1.22           0.102      2.00
+    VSS    0.93       1.17           0.097      2.00
+    worst EM: Metal1 19.76 % (VDD), 18.26 % (VSS); Via1 to Via4 3.29 %;
+    TopVia1 2.35 %; Metal4, Metal5 0.13 % or less
+    grid-margin: PASS
 
 Not run
 -------
