@@ -92,4 +92,33 @@ Design area is placed cells plus the four SRAMs (329,030 um2) over the
 buffers. The figures in this table are the flow's own report; the sign-off
 run on the ECO database is in the runs table.
 
+Second slice run
+----------------
+
+The kit deck of the base run found 202 M1.b markers on the line where the
+two SRAMs of each row abut; sign-off counted them inside the SRAM black
+boxes and passed DRC, but they are real, so the SRAMs of a row now stand
+2.88 um apart (commit 2bce546). The pin window moved by the same amount.
+The full sign-off of that run after the ECO stage (``--record``) passed 26
+checks, DRC among them (3 of 3, 85 minutes), and failed slack (-0.192 ns,
+``sum_data[5]`` to ``stage_times_q[5]`` behind a ``sg13g2_buf_1`` driving
+231 fF) and electrical (``u_ptr`` ``A_ADDR[2]`` slew 0.623 ns, a flop at
+305.9 fF, and two scan outputs unbuffered because a repair buffer on the
+net hid them).
+
+The ECO stage then repaired slew and capacitance to 80 % of their limits,
+setup to a 0.2 ns margin, and buffered ports by direction. Sign-off of that
+database (every layout and timing check, DRC excepted) passed electrical,
+LVS, gatesim, power (14.690 mW) and IR, and left::
+
+    fail setup/func/slow_1p08V_125C: -0.16989 ns, hits_q[0]$_DFF_PN0_/Q to
+         u_results.count[3]$_DFFE_PN0P_/D; 6 of 7934 endpoints miss
+    fail output_setup/func/slow_1p08V_125C: -0.12079 ns, stage_times_q[33]
+         to scan_out[0]
+
+The ECO repairs on the base run's extraction, in which the nets it reroutes
+have no wires, so it saw these paths with slack to spare. The next round
+has to read sign-off's own extraction of the ECO database. DRC of this last
+round was not run.
+
 .. image:: tse_slice_6_final.png

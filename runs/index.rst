@@ -80,7 +80,7 @@ where the run stopped before global or detailed routing.
      - 0 router; kit deck 202 M1.b at abutted SRAMs
      - 417,140 um2
      - 05-slice-route.rst
-   * - slice, base run and ECO stage
+   * - slice, base run and first ECO round
      - tse_slice
      - eco 6_final
      - 0 (flow, worst +0.30 ns)
@@ -89,6 +89,16 @@ where the run stopped before global or detailed routing.
      - 0
      - 0
      - 420,489 um2
+     - 05-slice-route.rst
+   * - slice, SRAM gap, ECO with 0.2 ns setup margin (commit 411150e)
+     - tse_slice
+     - eco 6_final, sign-off
+     - -0.170 ns (sign-off, slow)
+     - -0.69 ns (6 endpoints)
+     - +0.048 ns or better (sign-off)
+     - 0
+     - 0 router; kit deck 3 of 3 on the first ECO round
+     - 414,620 um2 (first ECO round, sign-off)
      - 05-slice-route.rst
    * - top, 453.6 um spine
      - tse_top
@@ -108,5 +118,15 @@ where the run stopped before global or detailed routing.
      - repaired, 689 buffers
      - 14,750, 12,665, 6,042, 5,528 at iterations 5 to 20, stopped
      - -
+     - -
+     - 06-top-global-route.rst
+   * - top, 601.02 um spine, SRAMs on the spine's faces (commit 3880d39)
+     - tse_top
+     - 5_2_route
+     - -0.085 ns after global-route repair
+     - -0.2 ns
+     - repaired, 187 buffers after global route
+     - 0
+     - 52 after 8 iterations, at pin clusters
      - -
      - 06-top-global-route.rst
