@@ -34,13 +34,14 @@ is still open stands in `signoff/pending` and in the table.
 | slice utilization at RTL freeze | 52 % | 51.9 % placed (345,195 um2 cells, 329,030 um2 SRAM, core 1,700.16 x 767.34 um) | `make slice-check-floorplan`, commit 2bce546 | met |
 | channels between slices | at most 40 um | 39.84 um | top run, commit 3880d39 | met |
 | scan chains balanced, slice | within 10 % | 8 chains of 473 to 474 (0.2 %) | `make scan-chains-slice`, routed slice | met |
+| clock skew and insertion, slice | measured | flops 1.306 to 1.604 ns slow (0.298 ns), 0.604 to 0.735 ns fast | `make clock-tree-slice`, last ECO | recorded |
 | scan chains balanced, top | within 10 % | 17 own chains of 446 to 486 (8.2 %) | `make scan-chains-top`, first top run's 4_cts | met on the clocked top; routed top not yet checked |
 | scan shift simulation | every chain returns its pattern | slice 8 of 8 (routed); whole chip 49 of 49 (first top run's 4_cts) | `make scan-shift-slice`, `make scan-shift-top` | met where run |
-| slice setup and hold, both modes, extracted, slow and fast | no negative slack | see runs table; the last ECO is being signed off | `signoff run signoff/tse_slice.toml` | open |
-| slice DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass (base run) | full slice sign-off, commit 3a2ec13 | met on the base run |
-| slice static IR drop at workload power | 0.6 % (locked) | 0.08 % (VSS), power 14.7 mW | full slice sign-off, commit 3880d39 | met |
-| static IR drop at 1.25 x workload power, both levels added | 2 % per rail | slice alone 0.108 % VDD, 0.097 % VSS (base run); top not yet run | `make grid-margin-slice` | open until the top runs |
-| electromigration at 1.25 x workload power | under 70 % of the LEF DC limit | slice worst 20.0 % (Metal1); top not yet run | `make grid-margin-slice` | open until the top runs |
+| slice setup and hold, both modes, extracted, slow and fast | no negative slack | setup -0.170 ns at slow func (6 of 7,934 endpoints), -0.121 ns at `scan_out[0]`; hold met; slew, capacitance and fanout met | `signoff run` of the last ECO, commit 411150e | open, in signoff/pending |
+| slice DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass | full slice sign-off of the first ECO round, commit 3880d39; LVS, antenna and routing again on the last ECO | met; DRC of the last ECO not run |
+| slice static IR drop at workload power | 0.6 % (locked) | 0.0812 %, power 14.690 mW | sign-off of the last ECO, commit 411150e | met |
+| static IR drop at 1.25 x workload power, both levels added | 2 % per rail | slice alone 0.102 % VDD, 0.097 % VSS; top not yet run | `make grid-margin-slice`, last ECO | open until the top runs |
+| electromigration at 1.25 x workload power | under 70 % of the LEF DC limit | slice worst 19.76 % (Metal1); top not yet run | `make grid-margin-slice`, last ECO | open until the top runs |
 | top global route | no overflow | 0 on a 601.02 um spine | runs/06, commit 3880d39 | met |
 | top setup and hold, DRC, LVS, IR | as above | top sign-off not finished | - | open |
 | flat timing across the hierarchy | no negative slack | slice alone only | `make flat-timing` | open |
