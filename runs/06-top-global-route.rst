@@ -94,3 +94,10 @@ overflow 373 at iteration 5 and 179 at iteration 10. The SRAM move is
 therefore the main cure, and the taller spine and the lighter adjustments
 the margin. The flow now holds the fourth run's settings: a 601.02 um spine
 (159 rows), die 3,476.16 x 2,256.66 um.
+
+Detailed routing of the fourth run (8 threads) went from 3,839 violations
+after the second iteration to 52 after the eighth, mostly Metal2 spacing in
+dense pin clusters of the spine and between channel pins at the die edge,
+and ended its 64 iterations with 2. The wire is 5.50 m long (Metal3 2.15 m,
+Metal5 1.68 m, Metal2 and Metal4 0.83 m each, TopMetal1 2.6 mm). The
+antenna check then added 67 diodes and started another routing round.

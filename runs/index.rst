@@ -127,6 +127,6 @@ where the run stopped before global or detailed routing.
      - -0.2 ns
      - repaired, 187 buffers after global route
      - 0
-     - 52 after 8 iterations, at pin clusters
+     - 2 after 64 iterations (52 after 8, at Metal2 pin clusters and channel pins); then an antenna round with 67 diodes
      - -
      - 06-top-global-route.rst
