@@ -101,3 +101,13 @@ dense pin clusters of the spine and between channel pins at the die edge,
 and ended its 64 iterations with 2. The wire is 5.50 m long (Metal3 2.15 m,
 Metal5 1.68 m, Metal2 and Metal4 0.83 m each, TopMetal1 2.6 mm). The
 antenna check then added 67 diodes and started another routing round.
+
+The second routing round (after 67 diodes) ended its 64 iterations with 4
+violations and 4 antenna nets, so 5 more diodes were added and a third
+round started (30 violations after its second iteration). The run had not
+reached fill, the final report or GDS when this record was written, so the
+top's sign-off, flat timing, the top's IR and electromigration and the scan
+checks of the routed top were not run. The next pass needs the routing to
+end within one round: protect the antenna-prone nets before routing (the
+diodes beside slice pins already cover those) and leave the dense Metal2
+pin clusters more room.

@@ -127,6 +127,6 @@ where the run stopped before global or detailed routing.
      - -0.2 ns
      - repaired, 187 buffers after global route
      - 0
-     - 2 after 64 iterations (52 after 8, at Metal2 pin clusters and channel pins); then an antenna round with 67 diodes
+     - 2 after 64 iterations (52 after 8, at Metal2 pin clusters and channel pins); antenna rounds of 67 and 5 diodes, each rerouted (4 violations after the second); third round unfinished
      - -
      - 06-top-global-route.rst

@@ -43,7 +43,8 @@ is still open stands in `signoff/pending` and in the table.
 | static IR drop at 1.25 x workload power, both levels added | 2 % per rail | slice alone 0.102 % VDD, 0.097 % VSS; top not yet run | `make grid-margin-slice`, last ECO | open until the top runs |
 | electromigration at 1.25 x workload power | under 70 % of the LEF DC limit | slice worst 19.76 % (Metal1); top not yet run | `make grid-margin-slice`, last ECO | open until the top runs |
 | top global route | no overflow | 0 on a 601.02 um spine | runs/06, commit 3880d39 | met |
-| top setup and hold, DRC, LVS, IR | as above | top sign-off not finished | - | open |
+| top detailed routing | no violation | 2 after the first round's 64 iterations, 4 after the first antenna round; a third round was running | runs/06, commit 3880d39's flow | open |
+| top GDS, setup and hold, DRC, LVS, IR | as above | not reached: the top had not left detailed routing | - | open |
 | flat timing across the hierarchy | no negative slack | slice alone only | `make flat-timing` | open |
 | top's own cell count | about 13,000 | about 26,800 synthesized at ten terms | runs/01-num-terms.rst | open, twice the estimate |
 
@@ -88,9 +89,11 @@ since RTL freeze).
 
 ## Open items
 
-- Nothing is signed off. The full sign-off ran at the slice; at the top it
-  had not finished when this was written. Misses stand in `signoff/pending`
-  with their figures.
+- Nothing is signed off. The full sign-off ran at the slice, and its misses
+  stand in `signoff/pending` with their figures. The top did not reach GDS
+  in this pass: detailed routing needed antenna rounds that each rerun the
+  router (runs/06), so the top's sign-off, flat timing, the top's IR and
+  electromigration and the scan checks of the routed top were not run.
 - The kit's SRAM Liberty gives `A_DOUT` a maximum capacitance that sign-off
   reads as 64 fF. The slice's ECO stage buffers every read-data bit whose
   first gate lies over 150 um away; the top has no such stage yet.
