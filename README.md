@@ -8,7 +8,7 @@ the blocks that may hold matching records, newest first. It is built in IHP
 SG13G2 at 133.33 MHz as one top level, `tse_top`, with four copies of the
 hardened slice `tse_slice`, each holding four SRAMs.
 
-![The top level after placement, four slices around the spine](runs/tse_top_3_place.png)
+![The top level after global routing: four slices around the 601 um spine, superblock SRAMs on its faces](runs/tse_top_5_1_grt.png)
 
 The specification is in `doc/` (`interface.rst` for the ports and registers,
 `plan.rst` for the structure, then clocking, floorplan, integration and the
