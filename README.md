@@ -94,6 +94,9 @@ since RTL freeze).
   in this pass: detailed routing needed antenna rounds that each rerun the
   router (runs/06), so the top's sign-off, flat timing, the top's IR and
   electromigration and the scan checks of the routed top were not run.
+- `make signoff` has not been run in one piece from a clean tree. Its
+  stages (`slice-eco`, `slice-abstract`, `top-synth`, `top-finish`, the
+  sign-off runs and the own checks) were run one by one in this pass.
 - The kit's SRAM Liberty gives `A_DOUT` a maximum capacitance that sign-off
   reads as 64 fF. The slice's ECO stage buffers every read-data bit whose
   first gate lies over 150 um away; the top has no such stage yet.
