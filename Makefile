@@ -41,9 +41,9 @@ ci:
 # outside CI. The slice must pass at its own level before the top's levels
 # check can pass.
 signoff: clean
-	$(MAKE) --no-print-directory slice-eco
+	$(MAKE) --no-print-directory slice-eco2
 	$(MAKE) --no-print-directory slice-abstract
-	$(MAKE) --no-print-directory top-synth top-finish
+	$(MAKE) --no-print-directory top-synth top-eco
 	$(MAKE) --no-print-directory -k signoff-levels signoff-own
 
 signoff-levels:

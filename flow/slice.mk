@@ -17,11 +17,18 @@ SLICE_ECO_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TSE_ROOT)/flow/slice/config.mk TSE_ROOT=$(TSE_ROOT) \
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco NUM_CORES=$(SLICE_CORES)
 
+# Second ECO round, on sign-off's extraction of the first round's database
+SLICE_ECO2_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/tse_slice/eco2
+SLICE_ECO2_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TSE_ROOT)/flow/slice/config.mk TSE_ROOT=$(TSE_ROOT) \
+  WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco2 NUM_CORES=$(SLICE_CORES)
+SLICE_ECO_SIGNOFF = $(SLICE_WORK)/eco-signoff
+
 # Latest database from the ECO back to placement
-SLICE_LATEST = $(firstword $(wildcard $(SLICE_ECO_RESULTS)/6_final.odb \
+SLICE_LATEST = $(firstword $(wildcard $(SLICE_ECO2_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.odb \
   $(addprefix $(SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-eco slice-report slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-eco slice-eco2 slice-report slice-abstract
 .PHONY: slice-check-floorplan slice-check-floorplan-bad slice-clean-layout slice-clean
 
 # STAGES
@@ -55,6 +62,19 @@ slice-eco: slice-finish
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(TSE_ROOT)/flow/slice/eco.tcl \
 	  SLICE_BASE_SPEF=$(SLICE_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
 	$(SLICE_ECO_ORFS) do-6_report do-gds
+
+# The second round repairs on the extraction that sign-off makes of the first
+# round's database, which has the rerouted nets' wires and sign-off's
+# capacitance scaling at each corner.
+slice-eco2: slice-eco
+	cd $(TSE_ROOT) && signoff run signoff/tse_slice.toml -D variant=eco --only slack \
+	  -j 4 --out $(SLICE_ECO_SIGNOFF)
+	mkdir -p $(SLICE_ECO2_RESULTS)
+	cp $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO2_RESULTS)/6_0_routed.odb
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO2_RESULTS)/6_0_routed.sdc
+	$(SLICE_ECO2_ORFS) run RUN_SCRIPT=$(TSE_ROOT)/flow/slice/eco.tcl \
+	  SLICE_ECO_SPEF_DIR=$(SLICE_ECO_SIGNOFF)/parasitics RUN_LOG_NAME_STEM=6_0_eco
+	$(SLICE_ECO2_ORFS) do-6_report do-gds
 
 # Placed timing at the slow corner, and a picture of the layout
 slice-report:
@@ -107,7 +127,7 @@ slice-check-floorplan-bad:
 # the layout stages and run them again.
 slice-clean-layout:
 	$(SLICE_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
-	rm -rf $(SLICE_ECO_RESULTS)
+	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_ECO2_RESULTS) $(SLICE_ECO_SIGNOFF)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

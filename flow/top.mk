@@ -10,7 +10,7 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_SLICE_VIEWS := $(addprefix $(TOP_ROOT)/build/slice/abstract/,tse_slice.lef \
   tse_slice_slow.lib tse_slice_typ.lib tse_slice_fast.lib)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-place-report top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-place-report top-picture \
   top-slice-views top-clean-layout top-clean
 
 # SRAM views with a usable output load limit (see config.mk)
@@ -60,6 +60,20 @@ top-route: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
 # Fill, final report with extracted parasitics, and GDS with the slices merged
 top-finish: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
 	$(TOP_ORFS) finish
+
+# ECO stage on the routed top, in a flow variant of its own. It repairs on
+# the extraction that sign-off makes of the routed top.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/eco
+TOP_ECO_SIGNOFF := $(TOP_WORK)/eco-signoff
+top-eco: top-finish
+	cd $(TOP_ROOT) && signoff run signoff/tse_top.toml -D variant=base --only slack \
+	  -j 4 --out $(TOP_ECO_SIGNOFF)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
+	  TOP_ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)/parasitics RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Slow-corner timing and a picture of the placed top
 top-place-report: top-place

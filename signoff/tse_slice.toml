@@ -2,10 +2,15 @@ include = "signoff/tse_slice.limits.toml"
 design = "designs/tse_slice.json"
 patience = 3
 
+# The routed database of the last ECO round; the second round's make target
+# reads the first round's with -D variant=eco.
+[vars]
+variant = "eco2"
+
 [files]
 synth = "build/slice/results/ihp-sg13g2/tse_slice/base/1_2_yosys.v"
-odb = "build/slice/results/ihp-sg13g2/tse_slice/eco/6_final.odb"
-gds = "build/slice/results/ihp-sg13g2/tse_slice/eco/6_final.gds"
+odb = "build/slice/results/ihp-sg13g2/tse_slice/$variant/6_final.odb"
+gds = "build/slice/results/ihp-sg13g2/tse_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,15 @@ include = "signoff/tse_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed database of the ECO stage; its make target reads the routed
+# top before it with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/top/results/ihp-sg13g2/tse_top/base/1_2_yosys.v"
-odb = "build/top/results/ihp-sg13g2/tse_top/base/6_final.odb"
-gds = "build/top/results/ihp-sg13g2/tse_top/base/6_final.gds"
+odb = "build/top/results/ihp-sg13g2/tse_top/$variant/6_final.odb"
+gds = "build/top/results/ihp-sg13g2/tse_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +32,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "tse_slice"
 lef = "build/slice/abstract/tse_slice.lef"
-gds = "build/slice/results/ihp-sg13g2/tse_slice/eco/6_final.gds"
+gds = "build/slice/results/ihp-sg13g2/tse_slice/eco2/6_final.gds"
 lib = { slow = "build/slice/abstract/tse_slice_slow.lib", typical = "build/slice/abstract/tse_slice_typ.lib", fast = "build/slice/abstract/tse_slice_fast.lib" }
 
 [[inserted]]

@@ -1,13 +1,31 @@
 # SESSION
-# The routed slice from the base run, with both corners loaded and its own
-# extraction read for each.
+# The routed slice from the run before, with both corners loaded. The first
+# round reads that run's own extraction for each corner. A later round reads
+# the extraction that sign-off made of the database before it, one file a
+# corner: sign-off scales capacitance by 1.12 at the slow corner and by 0.88
+# at the fast one, and only that extraction has wires for the nets that the
+# round before rerouted.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SLICE_BASE_SPEF)
+if {[info exists ::env(SLICE_ECO_SPEF_DIR)] && $::env(SLICE_ECO_SPEF_DIR) ne ""} {
+  set spef_files [dict create slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef]
+  foreach corner $::env(CORNERS) {
+    set spef [file join $::env(SLICE_ECO_SPEF_DIR) [dict get $spef_files $corner]]
+    if {![file exists $spef]} {
+      error "eco: no sign-off extraction $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+} else {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(SLICE_BASE_SPEF)
+  }
 }
 source $::env(FASTROUTE_TCL)
+puts "eco: slack before the round"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 set block [ord::get_db_block]
 set before [dict create]
@@ -100,6 +118,9 @@ repair_timing -hold -hold_margin 0.06 -skip_gate_cloning
 repair_timing -setup -setup_margin 0.2 -skip_gate_cloning
 detailed_placement
 check_placement -verbose
+puts "eco: slack after repair, on the extraction read above"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # REROUTE
 # Every net on a new, resized or moved cell loses its wires, so the router

@@ -24,7 +24,7 @@ export SYNTH_BLACKBOXES = tse_slice
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SPINE_SRAM).lef \
   $(wildcard $(SLICE_VIEWS)/tse_slice.lef)
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SPINE_SRAM).gds \
-  $(wildcard $(TOP_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/eco/6_final.gds)
+  $(wildcard $(TOP_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/eco2/6_final.gds)
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF,
 # which stops repair_design. The flow reads copies with 0.064 pF, the top of
 # the SRAM's own load table, written by flow/top.mk.
@@ -88,6 +88,12 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+# The global route's antenna repair leaves none, yet detailed routing found
+# 52 nets over the rule, and each repair round then reran the router for
+# 40 to 60 minutes (runs/06). Antennas left after routing are repaired in
+# the top's ECO stage, together with the other fixes on the routed database,
+# so that the router runs once more in all.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISHING
 # Decap cells break rule M1.b next to some cells, so only fillers are used.
