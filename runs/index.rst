@@ -100,6 +100,16 @@ where the run stopped before global or detailed routing.
      - 0 router; kit deck 3 of 3 on the first ECO round
      - 414,620 um2 (first ECO round, sign-off)
      - 05-slice-route.rst
+   * - slice, second ECO round on sign-off's extraction (commit cd421ec)
+     - tse_slice
+     - eco2 6_final, sign-off
+     - +0.290 ns (sign-off, slow)
+     - 0
+     - +0.055 ns (sign-off, fast)
+     - 0
+     - 0 router; kit deck 3 of 3
+     - 414,728 um2 (sign-off)
+     - 08-eco-rounds.rst
    * - top, 453.6 um spine
      - tse_top
      - 5_1_grt, stopped
