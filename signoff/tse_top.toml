@@ -35,6 +35,17 @@ lef = "build/slice/abstract/tse_slice.lef"
 gds = "build/slice/results/ihp-sg13g2/tse_slice/eco2/6_final.gds"
 lib = { slow = "build/slice/abstract/tse_slice_slow.lib", typical = "build/slice/abstract/tse_slice_typ.lib", fast = "build/slice/abstract/tse_slice_fast.lib" }
 
+# Bits that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["cand_data[20]", "cand_data[21]", "cand_data[22]", "cand_data[23]", "cand_data[24]", "cand_data[25]", "cand_data[26]", "cand_data[27]", "cand_data[28]", "cand_data[29]"]
+reason = "a candidate word carries the block number in bits 9:0 and the term hits in bits 19:10; bits 29:20 are zero (doc/interface.rst, Candidate stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "rec_tdata[90]", "rec_tdata[91]", "rec_tdata[92]", "rec_tdata[93]", "rec_tdata[94]", "rec_tdata[95]"]
+reason = "PADDR bits 1:0 are ignored for word access, and descriptor bits 95:90 are reserved (doc/interface.rst, Ports and Record descriptor)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -32,6 +32,42 @@ repair_antennas
 
 global_route -start_incremental
 
+# SCAN PORT BUFFERS
+# The spine's scan ports are joined to their chains after the port buffers
+# were placed, so each one still meets a flop directly. Ports that reach only
+# a slice pin are left alone.
+set buffer_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match {scan_in*} $name] && ![string match {scan_out*} $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 1
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set logic 1
+    set is_buffer [string match {sg13g2_buf_*} [$master getName]]
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      set buffered [expr {$buffered && $is_buffer}]
+    }
+  }
+  if {$buffered || !$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / double([$block getDbUnitsPerMicron])}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / double([$block getDbUnitsPerMicron])}]
+  set index [incr buffer_count]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+    -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+}
+puts "eco: $buffer_count scan ports buffered"
+
 # SRAM READ DATA BUFFERS
 # The kit limits an SRAM output to 64 fF, and repair_design leaves macro
 # outputs alone. A superblock read bit whose farthest gate lies over 150 um
