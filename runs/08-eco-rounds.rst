@@ -150,3 +150,102 @@ rounds with 0 again. The stage took 38 minutes at 8 threads, the final
 report and GDS another 7.
 
 .. image:: tse_top_6_final.png
+
+Top: sign-off of the ECO database
+---------------------------------
+
+The full sign-off of the ECO database (``--record``, commit 07ff2ba) passed
+electrical (19 of 19), crossings (10 of 10), structure, bench, coverage,
+gatesim, mutants, equiv, power, IR (VDD worst 5.61 mV, 0.47 %) and grid, and
+failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ECO database
+   * - routing, LVS, parasitics
+     - ``clk_core`` open: the port at (1736.64, 0.36) um does not reach
+       ``clkbuf_0_clk_core``, and the extraction has partial parasitics for it
+   * - antenna
+     - 1 net, ``scan_in[1]``, ratio 703.79 on Metal2 at its new port buffer
+   * - slack
+     - setup -0.282 ns slow, 10 of 16,982 endpoints (``u_search_ctrl``
+       term hashing into ``gen_mask[0].mask_q``); hold met
+   * - clocks
+     - slew 159.19 ps at typ on 2 pins (``u_l1_scan.held_valid_q``)
+
+In the routed base database ``clk_core`` runs from its port up the channel
+between the south slices, 830 um on Metal2 and Metal5, to
+``delaybuf_53_clk_core``. In the ECO database every wire of the net below
+y = 829.5 um is gone, while both of its loads kept their places and
+masters. The router reported 0 violations, since a missing run is no
+spacing error, and nothing in the ECO stage checked connectivity. The
+setup misses follow from the reroute: the ECO stage repaired to +0.103 ns
+on the extraction of the base database, then rerouted 551 nets. Each miss
+stands in ``signoff/pending``. The next round routes ``clk_core`` again from
+its own guides, checks every net for opens before writing the database,
+and repairs on the extraction of this database.
+
+Own checks on the routed top
+----------------------------
+
+``make scan-chains-top`` and ``make scan-shift-top`` ran on the routed
+base database: 49 chains (17 in the spine of 446 to 486 flops, 8.2 %, and
+the slices' 32), each flushed with two seeds. Building that simulation took
+22 minutes.
+
+``make clock-tree-top`` and ``make flat-timing`` stop on the ECO database,
+because ``clk_core`` has partial parasitics there (each reports ``FAIL 1
+partial drivers``). They were run on the routed base database and its
+sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock insertion, routed base top
+     - slow
+     - fast
+   * - ``clk_core`` spine flops
+     - 2.455 to 2.985 ns (0.530 ns)
+     - 1.078 to 1.300 ns (0.221 ns)
+   * - ``pclk`` flops
+     - 2.037 to 2.375 ns (0.338 ns)
+     - 0.891 to 1.044 ns (0.153 ns)
+   * - slice clock pins
+     - 1.043 to 1.191 ns
+     - 0.474 to 0.515 ns
+   * - slice flops through the slice's own tree
+     - 2.350 to 2.795 ns
+     - 1.078 to 1.250 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack, routed base top
+     - flat
+     - top alone
+     - slice alone
+   * - setup ``clk_core``, slow
+     - -0.725 ns
+     - -0.725 ns
+     - +0.290 ns
+   * - setup ``pclk``, slow
+     - -0.052 ns
+     - -0.052 ns
+     - -
+   * - hold ``clk_core``, fast
+     - +0.010 ns
+     - -0.004 ns
+     - +0.055 ns
+   * - hold ``pclk``, fast
+     - +0.085 ns
+     - +0.085 ns
+     - -
+
+Flat timing agrees with the top's own view on setup. Hold inside the
+hierarchy is 14 ps better flat than through the slice's timing view. The
+own script reads ``pclk`` setup at -0.052 ns from the input ``apb_addr[6]``
+where sign-off passed it on the same database. Sign-off drives each port
+from the cell in its ``[[timing.port]]`` entry and the script from the SDC
+alone; the difference was not examined further.

@@ -8,7 +8,7 @@ the blocks that may hold matching records, newest first. It is built in IHP
 SG13G2 at 133.33 MHz as one top level, `tse_top`, with four copies of the
 hardened slice `tse_slice`, each holding four SRAMs.
 
-![The top level after global routing: four slices around the 601 um spine, superblock SRAMs on its faces](runs/tse_top_5_1_grt.png)
+![The routed top after its ECO stage: four slices around the 601 um spine, Metal5 across it](runs/tse_top_6_final.png)
 
 The specification is in `doc/` (`interface.rst` for the ports and registers,
 `plan.rst` for the structure, then clocking, floorplan, integration and the
@@ -16,9 +16,10 @@ design review).
 
 ## Status
 
-This is the first full pass: both levels are taken to GDS and through the
-sign-off command. It is **not signed off**. RTL is frozen (see below); what
-is still open stands in `signoff/pending` and in the table.
+This is the first full pass: both levels reached GDS and went through the
+sign-off command. The slice is signed off (SIGNOFF PASS). The top is **not
+signed off**: its misses stand in `signoff/pending` and in the table. RTL is
+frozen (see below).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -28,24 +29,23 @@ is still open stands in `signoff/pending` and in the table.
 | bench, both levels | every run passes | 12 of 12 runs | `signoff run`, commit aa1e773 | met |
 | coverage, both levels | 90 % of lines and branches | top 100 % and 100 %, slice 100 % and 100 % | `signoff run --only coverage`, commit aa1e773 | met |
 | mutants, top level | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, commit aa1e773 | met, survivors in runs/03 |
-| mutants, slice level | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | full slice sign-off, commit 3880d39 | met, survivors in runs/03 |
+| mutants, slice level | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | full slice sign-off, commit cd421ec | met, survivors in runs/03 |
 | four-state reset simulation | no unknown control output after reset | pass; fails on a broken copy | `make fourstate` | met |
 | NUM_TERMS | 6 to 10, nearest the cell estimates | 10 | runs/01-num-terms.rst | set |
 | slice utilization at RTL freeze | 52 % | 51.9 % placed (345,195 um2 cells, 329,030 um2 SRAM, core 1,700.16 x 767.34 um) | `make slice-check-floorplan`, commit 2bce546 | met |
 | channels between slices | at most 40 um | 39.84 um | top run, commit 3880d39 | met |
-| scan chains balanced, slice | within 10 % | 8 chains of 473 to 474 (0.2 %) | `make scan-chains-slice`, routed slice | met |
-| clock skew and insertion, slice | measured | flops 1.306 to 1.604 ns slow (0.298 ns), 0.604 to 0.735 ns fast | `make clock-tree-slice`, last ECO | recorded |
-| scan chains balanced, top | within 10 % | 17 own chains of 446 to 486 (8.2 %) | `make scan-chains-top`, first top run's 4_cts | met on the clocked top; routed top not yet checked |
-| scan shift simulation | every chain returns its pattern | slice 8 of 8 (routed); whole chip 49 of 49 (first top run's 4_cts) | `make scan-shift-slice`, `make scan-shift-top` | met where run |
-| slice setup and hold, both modes, extracted, slow and fast | no negative slack | setup -0.170 ns at slow func (6 of 7,934 endpoints), -0.121 ns at `scan_out[0]`; hold met; slew, capacitance and fanout met | `signoff run` of the last ECO, commit 411150e | open, in signoff/pending |
-| slice DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass | full slice sign-off of the first ECO round, commit 3880d39; LVS, antenna and routing again on the last ECO | met; DRC of the last ECO not run |
-| slice static IR drop at workload power | 0.6 % (locked) | 0.0812 %, power 14.690 mW | sign-off of the last ECO, commit 411150e | met |
-| static IR drop at 1.25 x workload power, both levels added | 2 % per rail | slice alone 0.102 % VDD, 0.097 % VSS; top not yet run | `make grid-margin-slice`, last ECO | open until the top runs |
-| electromigration at 1.25 x workload power | under 70 % of the LEF DC limit | slice worst 19.76 % (Metal1); top not yet run | `make grid-margin-slice`, last ECO | open until the top runs |
-| top global route | no overflow | 0 on a 601.02 um spine | runs/06, commit 3880d39 | met |
-| top detailed routing | no violation | 2 after the first round's 64 iterations, 4 after the first antenna round; a third round was running | runs/06, commit 3880d39's flow | open |
-| top GDS, setup and hold, DRC, LVS, IR | as above | not reached: the top had not left detailed routing | - | open |
-| flat timing across the hierarchy | no negative slack | slice alone only | `make flat-timing` | open |
+| slice sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.290 ns slow, hold +0.055 ns fast, DRC 3 of 3, LVS 11 of 11, power 14.690 mW, IR 0.0812 % | full `signoff run --record` of the second ECO round, commit cd421ec | met |
+| scan chains balanced, slice | within 10 % | 8 chains of 473 to 474 (0.2 %) | `make scan-chains-slice`, second ECO round | met |
+| scan chains balanced, top | within 10 % | 17 own chains of 446 to 486 (8.2 %), 32 slice chains of 473 to 474 | `make scan-chains-top`, routed top before its ECO | met |
+| scan shift simulation | every chain returns its pattern | slice 8 of 8, whole chip 49 of 49 | `make scan-shift-slice` (second ECO round), `make scan-shift-top` (routed top before its ECO) | met |
+| clock skew and insertion, slice | measured | flops 1.307 to 1.604 ns slow (0.296 ns), 0.604 to 0.735 ns fast | `make clock-tree-slice`, second ECO round | recorded |
+| clock skew and insertion, top | measured | `clk_core` flops 2.455 to 2.985 ns slow (0.530 ns), 1.078 to 1.300 ns fast; `pclk` 2.037 to 2.375 ns slow; slice clock pins 1.043 to 1.191 ns slow | `make clock-tree-top` on the routed top before its ECO | recorded; the ECO database fails the check (open `clk_core`) |
+| top detailed routing | no violation | 0 violations after the ECO stage | runs/08, commit 07ff2ba | met, but `clk_core` is open (below) |
+| top sign-off | SIGNOFF PASS | fails: setup -0.282 ns slow (10 endpoints), `clk_core` open from its port, 1 antenna net, clock slew 159 ps at typ on 2 pins | full `signoff run --record` of the top's ECO stage, commit 07ff2ba | open, in signoff/pending |
+| top electrical, crossings, bench, power, IR | pass | pass; power and IR in runs/08 | the same run | met |
+| flat timing across the hierarchy | no negative slack | routed top before its ECO: setup -0.725 ns `clk_core` and -0.052 ns `pclk` slow, hold +0.010 ns fast, equal to the top's own view | `make flat-timing` on that top's sign-off | open; on the ECO database the check stops at the open `clk_core` |
+| static IR drop at 1.25 x workload power, both levels added | 2 % per rail | slice alone 0.102 % VDD, 0.097 % VSS; both levels: see runs/08 | `make grid-margin` | see runs/08 |
+| electromigration at 1.25 x workload power | under 70 % of the LEF DC limit | slice worst 19.76 % (Metal1); top: see runs/08 | `make grid-margin` | see runs/08 |
 | top's own cell count | about 13,000 | about 26,800 synthesized at ten terms | runs/01-num-terms.rst | open, twice the estimate |
 
 ## RTL freeze
@@ -72,8 +72,8 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make slice-place`, `make slice-abstract` | the slice to placement, and its LEF and Liberty views |
-| `make slice-finish`, `make slice-eco` | the slice to GDS, then the ECO stage on the routed database |
-| `make top-place`, `make top-finish` | the top on the slice views, to placement or to GDS |
+| `make slice-finish`, `make slice-eco`, `make slice-eco2` | the slice to GDS, then two ECO rounds on the routed database, the second on sign-off's extraction of the first |
+| `make top-place`, `make top-finish`, `make top-eco` | the top on the slice views, to placement or to GDS, then its ECO stage on sign-off's extraction |
 | `make scan-chains-slice`, `scan-chains-top`, `scan-shift-slice`, `scan-shift-top` | chain trace and balance, and the shift simulation |
 | `make clock-tree`, `make flat-timing`, `make grid-margin` | skew and insertion, flat timing, IR at 1.25 x and electromigration |
 | `make signoff` | rebuilds both levels from a clean tree to GDS and runs `signoff` and the checks above (hours) |
@@ -89,17 +89,22 @@ since RTL freeze).
 
 ## Open items
 
-- Nothing is signed off. The full sign-off ran at the slice, and its misses
-  stand in `signoff/pending` with their figures. The top did not reach GDS
-  in this pass: detailed routing needed antenna rounds that each rerun the
-  router (runs/06), so the top's sign-off, flat timing, the top's IR and
-  electromigration and the scan checks of the routed top were not run.
+- The top is not signed off. Its ECO stage (runs/08) left `clk_core` open
+  between its port and `clkbuf_0_clk_core`: the ECO's detailed routing
+  rewired that net although it was not among the nets it was given, and
+  the router reports no open. Sign-off's routing check and extraction find
+  it, and so do the project's clock-tree and flat-timing checks, which stop
+  on it. The next ECO round must route that net again from guides and
+  check every net for opens before it writes the database.
+- Setup at the top misses by 0.282 ns at the slow corner on 10 endpoints
+  (`u_search_ctrl` term hashing into the mask registers, behind
+  `sg13g2_buf_1` and `sg13g2_xnor2_1` cells driving 96 to 131 fF). The ECO
+  stage read +0.103 ns before it rerouted 551 nets.
+- One antenna net (`scan_in[1]`, ratio 704 against 200 on Metal2) and a
+  clock slew of 159 ps at the typical corner on two clock pins remain.
 - `make signoff` has not been run in one piece from a clean tree. Its
-  stages (`slice-eco`, `slice-abstract`, `top-synth`, `top-finish`, the
-  sign-off runs and the own checks) were run one by one in this pass.
-- The kit's SRAM Liberty gives `A_DOUT` a maximum capacitance that sign-off
-  reads as 64 fF. The slice's ECO stage buffers every read-data bit whose
-  first gate lies over 150 um away; the top has no such stage yet.
+  stages were run one by one in this pass, and the top's ECO stage was run
+  on sign-off's extraction from a run with its own `--out`.
 - RANGE and LINK cross into `clk_core` without an enable from the START
   synchronizer. They are listed as a quasi-static crossing (scheme other),
   which the sign-off command does not verify.
