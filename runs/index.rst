@@ -140,3 +140,23 @@ where the run stopped before global or detailed routing.
      - 2 after 64 iterations (52 after 8, at Metal2 pin clusters and channel pins); antenna rounds of 67 and 5 diodes, each rerouted (4 violations after the second); third round unfinished
      - -
      - 06-top-global-route.rst
+   * - top, 601.02 um spine, routed in one round (commit a29d5a9)
+     - tse_top
+     - base 6_final, sign-off
+     - -0.725 ns (sign-off, slow)
+     - -
+     - -0.004 ns (sign-off, fast), 1 endpoint
+     - 0
+     - 2 router violations after 64 iterations; 52 antenna nets
+     - -
+     - 08-eco-rounds.rst
+   * - top, ECO stage on sign-off's extraction (commit 07ff2ba)
+     - tse_top
+     - eco 6_final, sign-off
+     - -0.282 ns (sign-off, slow), 10 endpoints
+     - -1.92 ns
+     - met (sign-off)
+     - 0
+     - 0 router; 1 antenna net; ``clk_core`` open
+     - -
+     - 08-eco-rounds.rst

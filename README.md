@@ -83,9 +83,9 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 The test command is `make ci`. It runs the bench, coverage and mutants at
 both levels through `signoff`, the slice flow to placement, the floorplan check and its
 failing case, the top synthesis, and `signoff run --early` on both levels.
-In a fresh clone with an empty HOME at commit 8b5c3cb's tree it passed 7 of
-7 steps in about 20 minutes on a loaded machine (coverage is part of it
-since RTL freeze).
+In a fresh clone with an empty HOME at commit 07eadce it passed 7 of 7
+steps in 15 minutes on a loaded machine (coverage is part of it since RTL
+freeze).
 
 ## Open items
 
