@@ -183,7 +183,21 @@ masters. The router reported 0 violations, since a missing run is no
 spacing error, and nothing in the ECO stage checked connectivity. The
 setup misses follow from the reroute: the ECO stage repaired to +0.103 ns
 on the extraction of the base database, then rerouted 551 nets. Each miss
-stands in ``signoff/pending``. The next round routes ``clk_core`` again from
+stands in ``signoff/pending``.
+
+A trial after that sign-off (a scratch script, not part of the flow) took
+the ECO database, destroyed the wire of ``clk_core``, marked the net for
+incremental global routing by reconnecting its pins, and ran the router
+again. It stopped in post-processing with its own connectivity check::
+
+    Error: scan_out[21] 1 pin not visited #guides = 17
+    Error: checkConnectivity break, net scan_out[21]
+    [ERROR DRT-0206] checkConnectivity error.
+
+The broken piece lies at x = 1,735 um, in the same 40 um channel between
+the south slices that ``clk_core`` climbs, where the slices' scan and clock
+nets run side by side. The router's ECO passes leave pieces of nets there
+that they do not join again. The next round routes ``clk_core`` again from
 its own guides, checks every net for opens before writing the database,
 and repairs on the extraction of this database.
 
