@@ -263,3 +263,23 @@ own script reads ``pclk`` setup at -0.052 ns from the input ``apb_addr[6]``
 where sign-off passed it on the same database. Sign-off drives each port
 from the cell in its ``[[timing.port]]`` entry and the script from the SDC
 alone; the difference was not examined further.
+
+Grid margin with both levels
+----------------------------
+
+``make grid-margin`` read the slice's sign-off (second ECO round) and a
+``signoff run --only power,ir`` of the top's ECO database, since the full
+top run had not ended::
+
+    rail       slice mV       top mV  sum x1.25 mV  % supply  budget %
+    VDD            0.97         5.61          8.23     0.686      2.00
+    VSS            0.93         5.35          7.86     0.655      2.00
+    top    VDD   TopVia1       0.7736     1cut    0.7736    1.4   55.26  (595.48, 2228.71) mA/cut
+    top    VSS   Metal5        2.1950   2.20um    0.9977      2   49.89  (860.08, 26.49) mA/um
+    top    VSS   TopVia1       0.8916     1cut    0.8916    1.4   63.69  (860.08, 48.45) mA/cut
+    grid-margin: PASS
+
+The top's workload power is 113.03 mW, each slice counted at the 14.690 mW
+of its own run. The worst electromigration figures sit at the single
+TopVia1 cuts beside the north and south supply taps, 63.69 % of the DC
+limit against 70 %, so the taps' via arrays are the first place to widen.

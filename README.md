@@ -42,10 +42,10 @@ frozen (see below).
 | clock skew and insertion, top | measured | `clk_core` flops 2.455 to 2.985 ns slow (0.530 ns), 1.078 to 1.300 ns fast; `pclk` 2.037 to 2.375 ns slow; slice clock pins 1.043 to 1.191 ns slow | `make clock-tree-top` on the routed top before its ECO | recorded; the ECO database fails the check (open `clk_core`) |
 | top detailed routing | no violation | 0 violations after the ECO stage | runs/08, commit 07ff2ba | met, but `clk_core` is open (below) |
 | top sign-off | SIGNOFF PASS | fails: setup -0.282 ns slow (10 endpoints), `clk_core` open from its port, 1 antenna net, clock slew 159 ps at typ on 2 pins | full `signoff run --record` of the top's ECO stage, commit 07ff2ba | open, in signoff/pending |
-| top electrical, crossings, bench, power, IR | pass | pass; power and IR in runs/08 | the same run | met |
+| top electrical, crossings, bench, power, IR | pass | pass; power 113.03 mW, IR 0.467 % | the same run | met |
 | flat timing across the hierarchy | no negative slack | routed top before its ECO: setup -0.725 ns `clk_core` and -0.052 ns `pclk` slow, hold +0.010 ns fast, equal to the top's own view | `make flat-timing` on that top's sign-off | open; on the ECO database the check stops at the open `clk_core` |
-| static IR drop at 1.25 x workload power, both levels added | 2 % per rail | slice alone 0.102 % VDD, 0.097 % VSS; both levels: see runs/08 | `make grid-margin` | see runs/08 |
-| electromigration at 1.25 x workload power | under 70 % of the LEF DC limit | slice worst 19.76 % (Metal1); top: see runs/08 | `make grid-margin` | see runs/08 |
+| static IR drop at 1.25 x workload power, both levels added | 2 % per rail | 0.686 % VDD, 0.655 % VSS (slice 0.97 mV and top 5.61 mV on VDD; top power 113.03 mW with four slices at 14.690 mW) | `make grid-margin` on the slice's sign-off (commit cd421ec) and a `--only power,ir` run of the top's ECO database (commit 07ff2ba) | met |
+| electromigration at 1.25 x workload power | under 70 % of the LEF DC limit | worst 63.69 % (top TopVia1 on VSS at 860.08, 48.45 um), top Metal5 49.89 %, slice 19.76 % | the same run | met, little margin at the supply taps |
 | top's own cell count | about 13,000 | about 26,800 synthesized at ten terms | runs/01-num-terms.rst | open, twice the estimate |
 
 ## RTL freeze
