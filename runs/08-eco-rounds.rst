@@ -183,7 +183,10 @@ masters. The router reported 0 violations, since a missing run is no
 spacing error, and nothing in the ECO stage checked connectivity. The
 setup misses follow from the reroute: the ECO stage repaired to +0.103 ns
 on the extraction of the base database, then rerouted 551 nets. Each miss
-stands in ``signoff/pending``.
+stands in ``signoff/pending``. The run's DRC (the kit's main and extra
+rules, in tiles) had not ended after 1 h 43 min, and that of the routed
+base database after 3 h 1 min, when this record was written, so neither run
+has a verdict.
 
 A trial after that sign-off (a scratch script, not part of the flow) took
 the ECO database, destroyed the wire of ``clk_core``, marked the net for

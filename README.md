@@ -100,6 +100,11 @@ freeze).
   (`u_search_ctrl` term hashing into the mask registers, behind
   `sg13g2_buf_1` and `sg13g2_xnor2_1` cells driving 96 to 131 fF). The ECO
   stage read +0.103 ns before it rerouted 551 nets.
+- The top's DRC is not known. The kit's deck with its extra rules was
+  still running when this pass closed, after 1 h 43 min on the ECO
+  database and 3 h 1 min on the routed base database, so those runs have no
+  verdict. Sign-off leaves the extra rules out at a release over 10,000
+  cells (`[decks] extra_rules`).
 - One antenna net (`scan_in[1]`, ratio 704 against 200 on Metal2) and a
   clock slew of 159 ps at the typical corner on two clock pins remain.
 - `make signoff` has not been run in one piece from a clean tree. Its
