@@ -43,7 +43,7 @@ ci:
 signoff: clean
 	$(MAKE) --no-print-directory slice-eco2
 	$(MAKE) --no-print-directory slice-abstract
-	$(MAKE) --no-print-directory top-synth top-eco
+	$(MAKE) --no-print-directory top-synth top-eco2
 	$(MAKE) --no-print-directory -k signoff-levels signoff-own
 
 signoff-levels:

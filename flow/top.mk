@@ -10,7 +10,7 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_SLICE_VIEWS := $(addprefix $(TOP_ROOT)/build/slice/abstract/,tse_slice.lef \
   tse_slice_slow.lib tse_slice_typ.lib tse_slice_fast.lib)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-place-report top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco2 top-eco2-route top-place-report top-picture \
   top-slice-views top-clean-layout top-clean
 
 # SRAM views with a usable output load limit (see config.mk)
@@ -74,6 +74,25 @@ top-eco: top-finish
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
 	  TOP_ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)/parasitics RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Second ECO round, on the first round's database and sign-off's extraction
+# of it. It also routes clk_core afresh, which the first round's router left
+# open at its port (runs/08-eco-rounds.rst).
+TOP_ECO2_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/eco2
+TOP_ECO2_SIGNOFF := $(TOP_WORK)/eco2-signoff
+top-eco2: top-eco
+	cd $(TOP_ROOT) && signoff run signoff/tse_top.toml -D variant=eco --only slack \
+	  -j 4 --out $(TOP_ECO2_SIGNOFF)
+	$(MAKE) --no-print-directory top-eco2-route
+
+top-eco2-route:
+	mkdir -p $(TOP_ECO2_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_0_routed.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_0_routed.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
+	  TOP_ECO_SPEF_DIR=$(TOP_ECO2_SIGNOFF)/parasitics TOP_ECO_ROUND=2 \
+	  TOP_ECO_REROUTE_NETS=clk_core RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # Slow-corner timing and a picture of the placed top
 top-place-report: top-place

@@ -37,7 +37,7 @@ check_flat_libs = $(call check_cells,$(1)) $(call check_slice_srams,$(1)) $(call
 CHECK_SLICE_ECO_RESULTS ?= $(patsubst %/6_final.odb,%,$(firstword $(wildcard $(addprefix $(CHECKS_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/,eco2/6_final.odb eco/6_final.odb))))
 CHECK_SLICE_ODB ?= $(firstword $(wildcard $(CHECK_SLICE_ECO_RESULTS)/6_final.odb \
   $(addprefix $(CHECK_SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
-CHECK_TOP_ODB ?= $(firstword $(wildcard $(dir $(CHECK_TOP_RESULTS))eco/6_final.odb \
+CHECK_TOP_ODB ?= $(firstword $(wildcard $(addprefix $(dir $(CHECK_TOP_RESULTS)),eco2/6_final.odb eco/6_final.odb) \
   $(addprefix $(CHECK_TOP_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
 # signoff names its SPEF after the corner's cell library.
 check_spef = $(if $(filter %/6_final.odb,$(1)),$(firstword $(wildcard $(2)/parasitics/$(CHECK_CELLS_$(3):sg13g2_stdcell_%=%).spef) $(wildcard $(dir $(1))6_final.spef)))

@@ -2,10 +2,16 @@ include = "signoff/tse_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The routed database of the ECO stage; its make target reads the routed
-# top before it with -D variant=base.
+# The routed database of the second ECO round (make top-eco2); its make
+# targets read the databases before it with -D variant=base and eco.
 [vars]
-variant = "eco"
+variant = "eco2"
+
+# The kit's main DRC rules only, as sign-off runs them at a release of over
+# 10,000 cells: with the extra rules one tile of the top took over 3 hours
+# (runs/08-eco-rounds.rst). The slice runs both rule sets.
+[decks]
+extra_rules = false
 
 [files]
 synth = "build/top/results/ihp-sg13g2/tse_top/base/1_2_yosys.v"

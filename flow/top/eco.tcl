@@ -1,6 +1,12 @@
 # SESSION
 # The routed top, both corners loaded, with the extraction that sign-off made
 # of it for each corner (capacitance scaled by 1.12 slow and 0.88 fast).
+# TOP_ECO_ROUND is 1 for the round on the routed top and 2 for the round on
+# the first round's database; round 2 adds the steps marked so below.
+proc box_x {box} { expr {([$box xMin] + [$box xMax]) / 2} }
+proc box_y {box} { expr {([$box yMin] + [$box yMax]) / 2} }
+set eco_round [expr {[info exists ::env(TOP_ECO_ROUND)] ? $::env(TOP_ECO_ROUND) : 1}]
+puts "eco: round $eco_round"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
@@ -35,7 +41,7 @@ global_route -start_incremental
 # SCAN PORT BUFFERS
 # The spine's scan ports are joined to their chains after the port buffers
 # were placed, so each one still meets a flop directly. Ports that reach only
-# a slice pin are left alone.
+# a slice pin are left alone, and an antenna diode on a port net is no load.
 set buffer_count 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -47,7 +53,7 @@ foreach bterm [$block getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [string match {sg13g2_antenna*} [$master getName]]} {
       continue
     }
     set logic 1
@@ -67,6 +73,48 @@ foreach bterm [$block getBTerms] {
     -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
 }
 puts "eco: $buffer_count scan ports buffered"
+
+# Nets that the round changes without changing a cell; they are rerouted too.
+set extra_nets [dict create]
+
+# SCAN OUTPUT BUFFER LOADS (round 2)
+# insert_buffer puts the buffer of an output port at the driver, so the
+# first round's buffer also drove the flop's functional loads. They go back
+# to the buffer's input net, and the buffer drives the port alone.
+if {$eco_round >= 2} {
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $drivers] != 1 || [llength $loads] == 0} {
+      continue
+    }
+    set buffer [[lindex $drivers 0] getInst]
+    if {![string match {sg13g2_buf_*} [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    foreach load $loads {
+      $load disconnect
+      $load connect $input_net
+    }
+    incr moved [llength $loads]
+    dict set extra_nets [$net getName] $net
+    dict set extra_nets [$input_net getName] $input_net
+  }
+  puts "eco: $moved loads moved off scan output port nets"
+}
 
 # SRAM READ DATA BUFFERS
 # The kit limits an SRAM output to 64 fF, and repair_design leaves macro
@@ -108,6 +156,79 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $read_buffer_count SRAM outputs buffered"
 
+# CLOCK SINKS FAR FROM THEIR DRIVER (round 2)
+# A register whose clock pin lies over 150 um from the clock buffer that
+# drives it, as u_l1_scan.held_valid_q did on a level-6 branch of
+# clk_core_regs, takes the nearest leaf buffer of the same tree that has
+# fewer than 8 sinks (the kit's fanout limit).
+if {$eco_round >= 2} {
+  set sink_reach [expr {150 * $dbu}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> tree]} {
+      lappend leaves [list $inst $tree]
+    }
+  }
+  set rehomed 0
+  set no_leaf 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^clkbuf_(?:leaf_)?[0-9_]+_([a-z].*)$} [$driver getName] -> tree]} {
+      continue
+    }
+    set driver_box [$driver getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"
+          || ![string match {sg13g2_*df*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [expr {abs([box_x $box] - [box_x $driver_box]) + abs([box_y $box] - [box_y $driver_box])}]
+      if {$distance <= $sink_reach} {
+        continue
+      }
+      set best "NULL"
+      set best_distance $distance
+      foreach leaf $leaves {
+        lassign $leaf leaf_inst leaf_tree
+        if {$leaf_tree ne $tree} {
+          continue
+        }
+        set leaf_net [[$leaf_inst findITerm X] getNet]
+        if {[llength [$leaf_net getITerms]] > 8} {
+          continue
+        }
+        set leaf_box [$leaf_inst getBBox]
+        set leaf_distance [expr {abs([box_x $box] - [box_x $leaf_box]) + abs([box_y $box] - [box_y $leaf_box])}]
+        if {$leaf_distance < $best_distance} {
+          set best $leaf_net
+          set best_distance $leaf_distance
+        }
+      }
+      if {$best eq "NULL"} {
+        incr no_leaf
+        continue
+      }
+      puts "eco: [$inst getName] moves from [$net getName] ([expr {$distance / $dbu}] um) to [$best getName] ([expr {$best_distance / $dbu}] um)"
+      $iterm disconnect
+      $iterm connect $best
+      dict set extra_nets [$net getName] $net
+      dict set extra_nets [$best getName] $best
+      incr rehomed
+    }
+  }
+  puts "eco: $rehomed clock sinks moved to a leaf; $no_leaf others over 150 um from their driver have no nearer leaf with room"
+}
+
 # REPAIR
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
@@ -135,6 +256,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach {name net} $extra_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -142,6 +268,46 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
+
+# NETS ROUTED AFRESH (round 2)
+# TOP_ECO_REROUTE_NETS names port nets that the first round's router left
+# open. Each loses its wire and its non-default rule (clk_core's pin sits at
+# the minimum pin pitch between two others, so the rule's 0.42 um spacing
+# can't hold there), and so does each net with a port within 5 um of it. The
+# pins are connected again so that global routing takes the nets as new.
+set fresh [dict create]
+if {$eco_round >= 2 && [info exists ::env(TOP_ECO_REROUTE_NETS)]} {
+  set near [expr {5 * $dbu}]
+  foreach name $::env(TOP_ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name"
+    }
+    $net setNonDefaultRule NULL
+    dict set fresh $name $net
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      foreach other [$block getBTerms] {
+        set other_box [$other getBBox]
+        if {abs([box_x $other_box] - [box_x $box]) <= $near
+            && abs([box_y $other_box] - [box_y $box]) <= $near} {
+          dict set fresh [[$other getNet] getName] [$other getNet]
+        }
+      }
+    }
+  }
+  foreach net [dict values $fresh] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "eco: [dict size $fresh] nets routed afresh: [dict keys $fresh]"
+}
 
 # The top's first routing held 4 to 6 violations from its 20th iteration to
 # its 64th, so the ECO stops at the 24th and leaves the rest to sign-off.

@@ -5,7 +5,7 @@ SCAN_SLICE_RESULTS := $(SCAN_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/base
 SCAN_TOP_RESULTS := $(SCAN_ROOT)/build/top/results/ihp-sg13g2/tse_top/base
 SCAN_SLICE_ECO := $(wildcard $(addprefix $(SCAN_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/,eco2/6_final.odb eco/6_final.odb))
 SCAN_SLICE_ODB = $(firstword $(wildcard $(SCAN_SLICE_ECO) $(addprefix $(SCAN_SLICE_RESULTS)/,$(SCAN_STAGES))))
-SCAN_TOP_ODB = $(firstword $(wildcard $(SCAN_ROOT)/build/top/results/ihp-sg13g2/tse_top/eco/6_final.odb \
+SCAN_TOP_ODB = $(firstword $(wildcard $(addprefix $(SCAN_ROOT)/build/top/results/ihp-sg13g2/tse_top/,eco2/6_final.odb eco/6_final.odb) \
   $(addprefix $(SCAN_TOP_RESULTS)/,$(SCAN_STAGES))))
 SCAN_CHAINS = cd $(SCAN_ROOT) && openroad -python -exit -no_splash scripts/scan_chains.py
 SCAN_SHIFT = bash $(SCAN_ROOT)/tests/scan/run.sh
