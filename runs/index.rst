@@ -160,3 +160,23 @@ where the run stopped before global or detailed routing.
      - 0 router; 1 antenna net; ``clk_core`` open
      - -
      - 08-eco-rounds.rst
+   * - top, full sign-off of the ECO stage, DRC main rules (96edc00 with ``extra_rules = false``)
+     - tse_top
+     - eco 6_final, sign-off
+     - -0.282 ns (sign-off, slow), 10 endpoints
+     - -1.92 ns
+     - +0.063 ns (sign-off)
+     - 0
+     - DRC 3 of 3; ``clk_core`` open
+     - -
+     - 09-top-eco-round-two.rst
+   * - top, second ECO round (commit 9495f1d)
+     - tse_top
+     - eco2 6_final, sign-off
+     - -0.016 ns (sign-off, slow), 3 endpoints
+     - -0.038 ns
+     - +0.037 ns (sign-off, fast)
+     - 0
+     - 0 router; DRC 3 of 3; LVS pass; 1 antenna net
+     - 975,503 um2
+     - 09-top-eco-round-two.rst

@@ -8,7 +8,7 @@ the blocks that may hold matching records, newest first. It is built in IHP
 SG13G2 at 133.33 MHz as one top level, `tse_top`, with four copies of the
 hardened slice `tse_slice`, each holding four SRAMs.
 
-![The routed top after its ECO stage: four slices around the 601 um spine, Metal5 across it](runs/tse_top_6_final.png)
+![The routed top after its second ECO round: four slices around the 601 um spine, Metal5 across it](runs/tse_top_6_final.png)
 
 The specification is in `doc/` (`interface.rst` for the ports and registers,
 `plan.rst` for the structure, then clocking, floorplan, integration and the
@@ -16,9 +16,10 @@ design review).
 
 ## Status
 
-This is the first full pass: both levels reached GDS and went through the
-sign-off command. The slice is signed off (SIGNOFF PASS). The top is **not
-signed off**: its misses stand in `signoff/pending` and in the table. RTL is
+This is the first full pass: both levels reached GDS and ran the full
+sign-off to its end. The slice is signed off (SIGNOFF PASS). The top is
+**not signed off**: after two ECO rounds it misses setup by 0.016 ns and
+has one antenna net, both in `signoff/pending` and in the table. RTL is
 frozen (see below).
 
 | target | specification | measured | run | state |
@@ -36,15 +37,15 @@ frozen (see below).
 | channels between slices | at most 40 um | 39.84 um | top run, commit 3880d39 | met |
 | slice sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.290 ns slow, hold +0.055 ns fast, DRC 3 of 3, LVS 11 of 11, power 14.690 mW, IR 0.0812 % | full `signoff run --record` of the second ECO round, commit cd421ec | met |
 | scan chains balanced, slice | within 10 % | 8 chains of 473 to 474 (0.2 %) | `make scan-chains-slice`, second ECO round | met |
-| scan chains balanced, top | within 10 % | 17 own chains of 446 to 486 (8.2 %), 32 slice chains of 473 to 474 | `make scan-chains-top`, routed top before its ECO | met |
-| scan shift simulation | every chain returns its pattern | slice 8 of 8, whole chip 49 of 49 | `make scan-shift-slice` (second ECO round), `make scan-shift-top` (routed top before its ECO) | met |
+| scan chains balanced, top | within 10 % | 17 own chains of 446 to 486 (8.2 %), 32 slice chains of 473 to 474 | `make scan-chains-top`, second ECO round (commit 9495f1d) | met |
+| scan shift simulation | every chain returns its pattern | slice 8 of 8, whole chip 49 of 49 | `make scan-shift-slice` (slice's second ECO round), `make scan-shift-top` (top's second ECO round, commit 9495f1d) | met |
 | clock skew and insertion, slice | measured | flops 1.307 to 1.604 ns slow (0.296 ns), 0.604 to 0.735 ns fast | `make clock-tree-slice`, second ECO round | recorded |
-| clock skew and insertion, top | measured | `clk_core` flops 2.455 to 2.985 ns slow (0.530 ns), 1.078 to 1.300 ns fast; `pclk` 2.037 to 2.375 ns slow; slice clock pins 1.043 to 1.191 ns slow | `make clock-tree-top` on the routed top before its ECO | recorded; the ECO database fails the check (open `clk_core`) |
-| top detailed routing | no violation | 0 violations after the ECO stage | runs/08, commit 07ff2ba | met, but `clk_core` is open (below) |
-| top sign-off | SIGNOFF PASS | fails: setup -0.282 ns slow (10 endpoints), `clk_core` open from its port, 1 antenna net, clock slew 159 ps at typ on 2 pins | full `signoff run --record` of the top's ECO stage, commit 07ff2ba | open, in signoff/pending |
-| top electrical, crossings, bench, power, IR | pass | pass; power 113.03 mW, IR 0.467 % | the same run | met |
-| flat timing across the hierarchy | no negative slack | routed top before its ECO: setup -0.725 ns `clk_core` and -0.052 ns `pclk` slow, hold +0.010 ns fast, equal to the top's own view | `make flat-timing` on that top's sign-off | open; on the ECO database the check stops at the open `clk_core` |
-| static IR drop at 1.25 x workload power, both levels added | 2 % per rail | 0.686 % VDD, 0.655 % VSS (slice 0.97 mV and top 5.61 mV on VDD; top power 113.03 mW with four slices at 14.690 mW) | `make grid-margin` on the slice's sign-off (commit cd421ec) and a `--only power,ir` run of the top's ECO database (commit 07ff2ba) | met |
+| clock skew and insertion, top | measured | `clk_core` flops 2.471 to 2.994 ns slow (0.523 ns), 1.079 to 1.308 ns fast (0.230 ns); with the slices' flops 2.353 to 2.994 ns slow (0.640 ns); `pclk` 2.040 to 2.376 ns slow, 0.893 to 1.044 ns fast; slice clock pins 1.046 to 1.200 ns slow, 0.464 to 0.508 ns fast | `make clock-tree-top`, top's second ECO round on its sign-off SPEF (commit 9495f1d) | recorded |
+| top detailed routing | no violation, no open | 0 router violations; sign-off's routing check 6 of 6 | `make top-eco2`, runs/09, commit 9495f1d | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: setup -0.016 ns slow (3 endpoints, 0.038 ns in all), 1 antenna net (`scan_in[35]`, ratio 782 against 200) | full `signoff run --record --out build/signoff-top-eco2b` of the second ECO round, commit 9495f1d (runs/09) | open, in signoff/pending |
+| top DRC, LVS, electrical, crossings, bench, power, IR | pass | DRC 3 of 3 (the kit's main rules; the extra rules left out as at a release), LVS 11 of 11, electrical 19 of 19, crossings 10 of 10; power 113.00 mW, IR 0.467 % | the same run | met |
+| flat timing across the hierarchy | no negative slack | setup `clk_core` -0.022 ns flat against -0.016 ns in the top's own view (slow); `pclk` +0.353 ns; hold `clk_core` +0.043 ns flat against +0.037 ns in the top's view and +0.055 ns in the slice's (fast), `pclk` +0.086 ns | `make flat-timing` on the second ECO round's sign-off (commit 9495f1d) | open: the setup miss above |
+| static IR drop at 1.25 x workload power, both levels added | 2 % per rail | 0.686 % VDD, 0.655 % VSS (slice 0.97 mV and top 5.61 mV on VDD; top power 113.00 mW with four slices at 14.690 mW) | `make grid-margin` on the slice's sign-off (commit cd421ec) and the top's second ECO round's sign-off (commit 9495f1d) | met |
 | electromigration at 1.25 x workload power | under 70 % of the LEF DC limit | worst 63.69 % (top TopVia1 on VSS at 860.08, 48.45 um), top Metal5 49.89 %, slice 19.76 % | the same run | met, little margin at the supply taps |
 | top's own cell count | about 13,000 | about 26,800 synthesized at ten terms | runs/01-num-terms.rst | open, twice the estimate |
 
@@ -73,7 +74,7 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make slice-place`, `make slice-abstract` | the slice to placement, and its LEF and Liberty views |
 | `make slice-finish`, `make slice-eco`, `make slice-eco2` | the slice to GDS, then two ECO rounds on the routed database, the second on sign-off's extraction of the first |
-| `make top-place`, `make top-finish`, `make top-eco` | the top on the slice views, to placement or to GDS, then its ECO stage on sign-off's extraction |
+| `make top-place`, `make top-finish`, `make top-eco`, `make top-eco2` | the top on the slice views, to placement or to GDS, then two ECO rounds, each on sign-off's extraction of the database before it |
 | `make scan-chains-slice`, `scan-chains-top`, `scan-shift-slice`, `scan-shift-top` | chain trace and balance, and the shift simulation |
 | `make clock-tree`, `make flat-timing`, `make grid-margin` | skew and insertion, flat timing, IR at 1.25 x and electromigration |
 | `make signoff` | rebuilds both levels from a clean tree to GDS and runs `signoff` and the checks above (hours) |
@@ -89,27 +90,35 @@ freeze).
 
 ## Open items
 
-- The top is not signed off. Its ECO stage (runs/08) left `clk_core` open
-  between its port and `clkbuf_0_clk_core`: the ECO's detailed routing
-  rewired that net although it was not among the nets it was given, and
-  the router reports no open. Sign-off's routing check and extraction find
-  it, and so do the project's clock-tree and flat-timing checks, which stop
-  on it. The next ECO round must route that net again from guides and
-  check every net for opens before it writes the database.
-- Setup at the top misses by 0.282 ns at the slow corner on 10 endpoints
-  (`u_search_ctrl` term hashing into the mask registers, behind
-  `sg13g2_buf_1` and `sg13g2_xnor2_1` cells driving 96 to 131 fF). The ECO
-  stage read +0.103 ns before it rerouted 551 nets.
-- The top's DRC is not known. The kit's deck with its extra rules was
-  still running when this pass closed, after 1 h 43 min on the ECO
-  database and 3 h 1 min on the routed base database, so those runs have no
-  verdict. Sign-off leaves the extra rules out at a release over 10,000
-  cells (`[decks] extra_rules`).
-- One antenna net (`scan_in[1]`, ratio 704 against 200 on Metal2) and a
-  clock slew of 159 ps at the typical corner on two clock pins remain.
+- The top is not signed off. After its second ECO round (runs/09) two
+  misses remain, both in `signoff/pending`: setup at the slow corner by
+  0.016 ns on 3 endpoints (`u_search_ctrl` term hashing into the mask
+  registers, through an `sg13g2_xnor2_1` and an `sg13g2_o21ai_1` driving
+  75 and 79 fF that the round's repair left at their size), and one
+  antenna net, `scan_in[35]`, ratio 782 against 200 on the 830 um Metal2
+  run from its port up the south channel.
+- The top's DRC runs the kit's main rules only (`[decks] extra_rules =
+  false`, as sign-off does at a release over 10,000 cells): with the extra
+  rules one tile had run over 3 hours without an end (runs/08). The slice
+  runs both rule sets.
+- The south edge holds about 100 pins at the 0.48 um minimum pitch in the
+  40 um channel, `clk_core` among them. The clock tree's non-default rule
+  can't hold at that pin, and the first ECO round's router left the net
+  open there. The second round routes `clk_core` without the rule (its
+  830 um run down the channel has default spacing). The I/O placement
+  should give `clk_core` clearance at the next placement of the top.
+- The first ECO round counted an antenna diode on a scan port's net as a
+  load, so 10 scan inputs (`scan_in[0]`, `[1]`, `[10]`, `[21]`, `[30]`,
+  `[32]` to `[35]`, `[38]`) carry a second buffer in front of the one they
+  had. The second round no longer does this, but those buffers stay.
+- 656 registers lie over 150 um from the clock buffer that drives them with
+  no nearer leaf buffer that has room, among them registers on the gated
+  clock trees of `u_apb_regs` and `u_search_ctrl`. Sign-off's slew check passes them; the clock trees are not
+  rebuilt in an ECO round.
 - `make signoff` has not been run in one piece from a clean tree. Its
-  stages were run one by one in this pass, and the top's ECO stage was run
-  on sign-off's extraction from a run with its own `--out`.
+  stages were run one by one, and the second ECO round read the extraction
+  of the first round's full sign-off run, which is what its make target's
+  `--only slack` run writes for the same database.
 - RANGE and LINK cross into `clk_core` without an enable from the START
   synchronizer. They are listed as a quasi-static crossing (scheme other),
   which the sign-off command does not verify.
