@@ -122,7 +122,9 @@ holds at 0. The two scan ports buffered in this round are ``scan_in[7]``
 and ``scan_in[15]``, whose nets the first round's hold repair had given a
 delay cell at the port.
 
-Detailed routing went from 1,154 violations to 0 in 5 iterations, and the
+The round was run as ``make top-eco2-route TOP_CORES=8`` on the
+extraction described above; the routers' results are only known to repeat
+at the same thread count. Detailed routing went from 1,154 violations to 0 in 5 iterations, and the
 two antenna rounds each ended at 0. The round took 36 minutes at 8
 threads, final report and GDS included. The wire of ``clk_core`` in the
 new database reaches its port at (1,736.64, 0.42) um.
