@@ -80,3 +80,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_search_cycles"
 max = 530
+
+[[goal]]
+figure = "die_area_um2"
+max = 7844600
