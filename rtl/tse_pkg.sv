@@ -7,7 +7,7 @@ package tse_pkg;
 
   // SCAN CHAINS
   localparam int SLICE_CHAINS = 8;
-  localparam int CORE_CHAINS = 11;                  // top's own clk_core flops
+  localparam int CORE_CHAINS = 12;                  // top's own clk_core flops
   localparam int APB_CHAINS = 6;                    // top's own pclk flops
   localparam int TOP_CHAINS = CORE_CHAINS + APB_CHAINS;
   localparam int SCAN_CHAINS = TOP_CHAINS + 4 * SLICE_CHAINS;

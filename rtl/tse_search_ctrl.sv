@@ -126,48 +126,51 @@ module tse_search_ctrl import tse_pkg::*; (
   );
 
   // LOAD SEQUENCE
-  // A prologue cycle hashes term 0. Each term then sends four mask words, its
-  // window start and its window end, while the next term is hashed in the
-  // background, and the table words follow.
+  // Two prologue cycles hash term 0 and write its mask. Each term then sends
+  // four mask words, its window start and its window end, while the next
+  // term is hashed in the background, and the table words follow.
   logic                  load_active_q;
-  logic                  load_prologue_q;
+  logic [1:0]            load_prologue_q;  // hash, then mask write
+  logic                  load_prologue;
   logic                  load_table_q;
   logic [TERM_BITS-1:0]  load_term_q;
   logic [2:0]            load_step_q;
   logic [TABLE_BITS-1:0] load_word_q;
   logic                  search_active_q;
+  logic                  start_pending;
   logic                  load_go;
   logic                  start_go;
   logic                  load_terms;
   logic                  last_term;
   logic                  load_finish;
 
-  assign load_go = load_event && !load_active_q && !search_active_q;
-  assign start_go = start_event && !load_active_q && !search_active_q;
-  assign load_terms = load_active_q && !load_prologue_q && !load_table_q;
+  assign load_go = load_event && !load_active_q && !search_active_q && !start_pending;
+  assign start_go = start_event && !load_active_q && !search_active_q && !start_pending;
+  assign load_prologue = load_prologue_q != '0;
+  assign load_terms = load_active_q && !load_prologue && !load_table_q;
   assign last_term = (load_term_q == TERM_BITS'(NUM_TERMS - 1));
   assign load_finish = load_active_q && load_table_q && (load_word_q == TABLE_BITS'(TABLE_WORDS - 1)) && !apb_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_active_q <= 1'b0;
-      load_prologue_q <= 1'b0;
+      load_prologue_q <= '0;
       load_table_q <= 1'b0;
       load_term_q <= '0;
       load_step_q <= '0;
       load_word_q <= '0;
     end else if (apb_clear) begin
       load_active_q <= 1'b0;
-      load_prologue_q <= 1'b0;
+      load_prologue_q <= '0;
     end else if (load_go) begin
       load_active_q <= 1'b1;
-      load_prologue_q <= 1'b1;
+      load_prologue_q <= 2'b01;
       load_table_q <= 1'b0;
       load_term_q <= '0;
       load_step_q <= '0;
       load_word_q <= '0;
-    end else if (load_prologue_q) begin
-      load_prologue_q <= 1'b0;
+    end else if (load_prologue) begin
+      load_prologue_q <= {load_prologue_q[0], 1'b0};
     end else if (load_terms) begin
       if (load_step_q == 3'd5) begin
         load_step_q <= '0;
@@ -187,9 +190,11 @@ module tse_search_ctrl import tse_pkg::*; (
   // TERM HASH
   // The selected term is registered first, so the hash starts from flops.
   // Term 0 is loaded all the time between LOADs, to keep the START and LOAD
-  // events off this path.
+  // events off this path. The bitmap is registered once more before it fans
+  // out to every mask register of the spine.
   logic [TERM_BITS-1:0] hash_source_q;
   logic                 hash_load;
+  logic                 bitmap_write;
   logic                 hash_write;
   logic [TERM_BITS-1:0] hash_target;
   logic [63:0]          hash_address_q;
@@ -199,15 +204,16 @@ module tse_search_ctrl import tse_pkg::*; (
   logic [127:0]         term_bitmap;
 
   assign hash_load = !load_active_q || (load_terms && (load_step_q == 3'd2) && !last_term);
-  assign hash_write = load_prologue_q || (load_terms && (load_step_q == 3'd3) && !last_term);
-  assign hash_target = load_prologue_q ? '0 : load_term_q + 1'b1;
+  assign bitmap_write = load_prologue_q[0] || (load_terms && (load_step_q == 3'd3) && !last_term);
+  assign hash_write = load_prologue_q[1] || (load_terms && (load_step_q == 3'd4) && !last_term);
+  assign hash_target = load_prologue_q[1] ? '0 : load_term_q + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hash_source_q <= '0;
     end else if (!load_active_q) begin
       hash_source_q <= '0;
-    end else if (load_prologue_q || hash_load) begin
+    end else if (load_prologue_q[0] || hash_load) begin
       hash_source_q <= hash_source_q + 1'b1;
     end
   end
@@ -231,34 +237,57 @@ module tse_search_ctrl import tse_pkg::*; (
 
   // TERM MASKS
   // The current term's mask is also kept in its own register, which the
-  // mask beats read without a wide multiplexer.
-  logic         hash_clk;
+  // mask beats read without a wide multiplexer. Each mask word has a clock
+  // gate of its own, so that a gate drives only flops of one part of the
+  // spine and its branch of the clock tree stays short.
+  localparam int MASK_WORDS = 4;
+
+  logic [127:0] bitmap_q;
   logic [127:0] hash_q;
 
-  tse_clkgate u_hash_gate (
-    .clk         (clk),
-    .enable      (hash_write),
-    .test_enable (scan_en),
-    .gated_clk   (hash_clk)
-  );
+  for (genvar word = 0; word < MASK_WORDS; word++) begin : gen_hash_word
+    logic bitmap_clk;
+    logic hash_clk;
 
-  always_ff @(posedge hash_clk) begin
-    hash_q <= term_bitmap;
+    tse_clkgate u_bitmap_gate (
+      .clk         (clk),
+      .enable      (bitmap_write),
+      .test_enable (scan_en),
+      .gated_clk   (bitmap_clk)
+    );
+
+    tse_clkgate u_hash_gate (
+      .clk         (clk),
+      .enable      (hash_write),
+      .test_enable (scan_en),
+      .gated_clk   (hash_clk)
+    );
+
+    always_ff @(posedge bitmap_clk) begin
+      bitmap_q[32*word +: 32] <= term_bitmap[32*word +: 32];
+    end
+
+    always_ff @(posedge hash_clk) begin
+      hash_q[32*word +: 32] <= bitmap_q[32*word +: 32];
+    end
   end
 
   for (genvar term = 0; term < NUM_TERMS; term++) begin : gen_mask
-    logic         mask_clk;
     logic [127:0] mask_q;
 
-    tse_clkgate u_gate (
-      .clk         (clk),
-      .enable      (hash_write && (hash_target == TERM_BITS'(term))),
-      .test_enable (scan_en),
-      .gated_clk   (mask_clk)
-    );
+    for (genvar word = 0; word < MASK_WORDS; word++) begin : gen_word
+      logic mask_clk;
 
-    always_ff @(posedge mask_clk) begin
-      mask_q <= term_bitmap;
+      tse_clkgate u_gate (
+        .clk         (clk),
+        .enable      (hash_write && (hash_target == TERM_BITS'(term))),
+        .test_enable (scan_en),
+        .gated_clk   (mask_clk)
+      );
+
+      always_ff @(posedge mask_clk) begin
+        mask_q[32*word +: 32] <= bitmap_q[32*word +: 32];
+      end
     end
 
     assign term_masks[term] = mask_q;
@@ -267,10 +296,13 @@ module tse_search_ctrl import tse_pkg::*; (
   // SURVIVE TABLE
   // Each pass ORs along the top index bit and then rotates the index by one
   // bit, so the wiring is fixed and NUM_TERMS passes visit every bit once.
+  localparam int SURVIVE_GROUP = 64;               // flops behind one clock gate
+
   logic [TERM_BITS:0]    survive_left_q;
   logic [TABLE_SIZE-1:0] survive_merged;
   logic [TABLE_SIZE-1:0] survive_next;
-  logic                  survive_clk;
+  logic [TABLE_SIZE-1:0] table_bits;
+  logic                  survive_enable;
 
   always_comb begin
     for (int index = 0; index < TABLE_SIZE; index++) begin
@@ -295,18 +327,25 @@ module tse_search_ctrl import tse_pkg::*; (
     end
   end
 
-  tse_clkgate u_survive_gate (
-    .clk         (clk),
-    .enable      (load_go || (survive_left_q != '0)),
-    .test_enable (scan_en),
-    .gated_clk   (survive_clk)
-  );
+  assign survive_enable = load_go || (survive_left_q != '0);
+  assign table_bits = table_words;
 
-  always_ff @(posedge survive_clk) begin
-    if (load_go) begin
-      survive <= table_words;
-    end else begin
-      survive <= survive_next;
+  for (genvar group = 0; group < TABLE_SIZE / SURVIVE_GROUP; group++) begin : gen_survive
+    logic survive_clk;
+
+    tse_clkgate u_gate (
+      .clk         (clk),
+      .enable      (survive_enable),
+      .test_enable (scan_en),
+      .gated_clk   (survive_clk)
+    );
+
+    always_ff @(posedge survive_clk) begin
+      if (load_go) begin
+        survive[SURVIVE_GROUP*group +: SURVIVE_GROUP] <= table_bits[SURVIVE_GROUP*group +: SURVIVE_GROUP];
+      end else begin
+        survive[SURVIVE_GROUP*group +: SURVIVE_GROUP] <= survive_next[SURVIVE_GROUP*group +: SURVIVE_GROUP];
+      end
     end
   end
 
@@ -341,18 +380,52 @@ module tse_search_ctrl import tse_pkg::*; (
       cfg_addr <= '0;
       cfg_data <= '0;
     end else begin
-      cfg_valid <= load_active_q && !load_prologue_q && !apb_clear;
-      if (load_active_q && !load_prologue_q) begin
+      cfg_valid <= load_active_q && !load_prologue && !apb_clear;
+      if (load_active_q && !load_prologue) begin
         cfg_addr <= beat_addr;
         cfg_data <= beat_data;
       end
     end
   end
 
+  // RANGE AND LINK AT START
+  // The synchronized START takes RANGE and LINK into clk_core, and the scan
+  // is launched two cycles later, once the clipped range reads the copies.
+  logic [9:0] range_lo_q;
+  logic [9:0] range_hi_q;
+  logic [1:0] link_q;
+  logic       link_enable_q;
+  logic [1:0] start_wait_q;
+  logic       launch;
+
+  assign start_pending = start_wait_q != '0;
+  assign launch = start_wait_q[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_lo_q <= '0;
+      range_hi_q <= '0;
+      link_q <= '0;
+      link_enable_q <= 1'b0;
+      start_wait_q <= '0;
+    end else begin
+      if (start_go) begin
+        range_lo_q <= range_lo;
+        range_hi_q <= range_hi;
+        link_q <= link;
+        link_enable_q <= link_enable;
+      end
+      if (apb_clear) begin
+        start_wait_q <= '0;
+      end else begin
+        start_wait_q <= {start_wait_q[0], start_go};
+      end
+    end
+  end
+
   // RANGE CLIPPED TO THE INDEX
   // The clipped range is registered from the index status of the next cycle,
-  // so it always matches the current index and START only reads flops.
-  // RANGE is written at least a few cycles before its START arrives.
+  // so it always matches the current index and the launch only reads flops.
   logic       wrapped;
   logic       clip_wrapped;
   logic [9:0] clip_from_oldest;
@@ -363,10 +436,10 @@ module tse_search_ctrl import tse_pkg::*; (
 
   assign wrapped = index_valid && (oldest > newest);
   assign clip_wrapped = next_index_valid && (next_oldest > next_newest);
-  assign clip_from_oldest = (range_lo > next_oldest) ? range_lo : next_oldest;
-  assign clip_newer_lo = clip_wrapped ? range_lo : clip_from_oldest;
-  assign clip_newer_hi = (range_hi < next_newest) ? range_hi : next_newest;
-  assign clip_older_enable = clip_wrapped && (range_hi >= next_oldest);
+  assign clip_from_oldest = (range_lo_q > next_oldest) ? range_lo_q : next_oldest;
+  assign clip_newer_lo = clip_wrapped ? range_lo_q : clip_from_oldest;
+  assign clip_newer_hi = (range_hi_q < next_newest) ? range_hi_q : next_newest;
+  assign clip_older_enable = clip_wrapped && (range_hi_q >= next_oldest);
   assign clip_newer_enable = next_index_valid && (clip_newer_lo <= clip_newer_hi);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -383,17 +456,17 @@ module tse_search_ctrl import tse_pkg::*; (
     end else begin
       older_enable <= clip_older_enable;
       older_lo <= clip_from_oldest;
-      older_hi <= range_hi;
+      older_hi <= range_hi_q;
       newer_enable <= clip_newer_enable;
       newer_lo <= clip_newer_lo;
       newer_hi <= clip_newer_hi;
       scan_any <= clip_older_enable || clip_newer_enable;
-      scan_top_sb <= clip_older_enable ? range_hi[9:4] : clip_newer_hi[9:4];
+      scan_top_sb <= clip_older_enable ? range_hi_q[9:4] : clip_newer_hi[9:4];
       scan_bottom_sb <= clip_newer_enable ? clip_newer_lo[9:4] : clip_from_oldest[9:4];
     end
   end
 
-  assign scan_start = start_go;
+  assign scan_start = launch;
 
   // CHAIN HEADS FOR EACH SLICE
   logic [3:0][7:0] pick_head;
@@ -407,15 +480,15 @@ module tse_search_ctrl import tse_pkg::*; (
     for (int slice = 0; slice < 4; slice++) begin
       pick_cut[slice] = 8'((newest - 10'(slice)) >> 2);
       pick_cut_en[slice] = older_enable && (newest >= 10'(slice));
-      pick_next[slice] = head_current[{2'(slice), link}];
-      pick_next_valid[slice] = older_enable && newer_enable && head_current_valid[{2'(slice), link}];
+      pick_next[slice] = head_current[{2'(slice), link_q}];
+      pick_next_valid[slice] = older_enable && newer_enable && head_current_valid[{2'(slice), link_q}];
       if (older_enable) begin
-        pick_head[slice] = head_latched[{2'(slice), link}];
-        pick_head_valid[slice] = head_latched_valid[{2'(slice), link}]
-                                 && !(pick_cut_en[slice] && head_latched[{2'(slice), link}] <= pick_cut[slice]);
+        pick_head[slice] = head_latched[{2'(slice), link_q}];
+        pick_head_valid[slice] = head_latched_valid[{2'(slice), link_q}]
+                                 && !(pick_cut_en[slice] && head_latched[{2'(slice), link_q}] <= pick_cut[slice]);
       end else begin
-        pick_head[slice] = head_current[{2'(slice), link}];
-        pick_head_valid[slice] = newer_enable && head_current_valid[{2'(slice), link}];
+        pick_head[slice] = head_current[{2'(slice), link_q}];
+        pick_head_valid[slice] = newer_enable && head_current_valid[{2'(slice), link_q}];
       end
     end
   end
@@ -433,7 +506,7 @@ module tse_search_ctrl import tse_pkg::*; (
       search_report_q <= 1'b0;
       search_aborted_q <= 1'b0;
     end else begin
-      if (start_go) begin
+      if (launch) begin
         search_active_q <= 1'b1;
         search_report_q <= 1'b1;
         search_aborted_q <= 1'b0;
@@ -464,11 +537,11 @@ module tse_search_ctrl import tse_pkg::*; (
       srch_cut <= '0;
       srch_cut_en <= '0;
     end else begin
-      srch_start <= start_go;
+      srch_start <= launch;
       srch_abort <= abort_now;
       if (!search_active_q) begin
-        srch_link_en <= link_enable;
-        srch_link <= link;
+        srch_link_en <= link_enable_q;
+        srch_link <= link_q;
         srch_head <= pick_head;
         srch_head_valid <= pick_head_valid;
         srch_next_head <= pick_next;
@@ -484,7 +557,7 @@ module tse_search_ctrl import tse_pkg::*; (
   logic search_active_next;
 
   assign load_active_next = load_go || (load_active_q && !load_finish && !apb_clear);
-  assign search_active_next = start_go || (search_active_q && !end_taken);
+  assign search_active_next = start_go || (start_pending && !apb_clear) || (search_active_q && !end_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
