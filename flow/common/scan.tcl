@@ -54,6 +54,39 @@ proc scan_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Scan flops behind one clock port, as {instance x y}
+proc scan_clock_flops {block clock_port} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![scan_is_flop $inst]} {
+      continue
+    }
+    if {[scan_clock_root [$inst findITerm CLK]] ne $clock_port} {
+      continue
+    }
+    lassign [scan_center $inst] x y
+    lappend flops [list $inst $x $y]
+  }
+  return $flops
+}
+
+# A synchronizer's first stage never drives the scan output. Synthesis
+# renames the stages, so no flop of a synchronizer ends a chain.
+proc scan_clear_end {order sync_first} {
+  set end [expr {[llength $order] - 1}]
+  for {set index $end} {$index > 0} {incr index -1} {
+    if {![regexp $sync_first [string map {\\ {}} [[lindex $order $index] getName]]]} {
+      break
+    }
+  }
+  if {$index != $end} {
+    set keep [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $keep
+  }
+  return $order
+}
+
 # SWAP
 # scan_replace crashes on IHP once the power grid exists, so this runs in the
 # floorplan step. Every scan flop's SCE is tied to the enable port here and
@@ -89,17 +122,7 @@ proc scan_stitch {clock_port scan_ins scan_outs {report ""} {sync_first {(^|\.)u
     error "scan_stitch: [llength $scan_ins] scan inputs against [llength $scan_outs] outputs"
   }
 
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {![scan_is_flop $inst]} {
-      continue
-    }
-    if {[scan_clock_root [$inst findITerm CLK]] ne $clock_port} {
-      continue
-    }
-    lassign [scan_center $inst] x y
-    lappend flops [list $inst $x $y]
-  }
+  set flops [scan_clock_flops $block $clock_port]
   set total [llength $flops]
   if {$total < $chains} {
     error "scan_stitch: $total flops on $clock_port for $chains chains"
@@ -134,20 +157,7 @@ proc scan_stitch {clock_port scan_ins scan_outs {report ""} {sync_first {(^|\.)u
       }
     }
 
-    # A synchronizer's first stage never drives the scan output. Synthesis
-    # renames the stages, so no flop of a synchronizer ends a chain.
-    set end [expr {[llength $order] - 1}]
-    for {set index $end} {$index > 0} {incr index -1} {
-      if {![regexp $sync_first [string map {\\ {}} [[lindex $order $index] getName]]]} {
-        break
-      }
-    }
-    if {$index != $end} {
-      set keep [lindex $order $index]
-      set order [lreplace $order $index $index]
-      lappend order $keep
-    }
-    lappend orders $order
+    lappend orders [scan_clear_end $order $sync_first]
   }
 
   # wiring

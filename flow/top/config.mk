@@ -77,6 +77,7 @@ export PLACE_DENSITY = 0.68
 export SLEW_MARGIN = 60
 
 # CLOCK TREE
+# Liberty's fanout limit of 8 binds the leaves.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

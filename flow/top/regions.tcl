@@ -1,7 +1,9 @@
 # END REGIONS
 # The record hasher and the first capture stage belong at the west end of
-# the spine beside their pins, the second capture stage and the candidate
-# output register at the east end. The regions steer global placement only
+# the spine beside their pins, the second capture stage and the whole merger
+# at the east end. Left free, the merger settled beside the slices' pins and
+# cand_ready then crossed the spine twice on its way to the merger's output
+# buffer (-1.62 ns after placement, runs/10-top-rebuild.rst). The regions steer global placement only
 # and are dropped again before legalization.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -27,7 +29,7 @@ set ends [list \
   west [$core xMin] [expr {[$core xMin] + $depth}] \
     {^u_rec_hasher\. ^u_cap_pipe\.stage_q} \
   east [expr {[$core xMax] - $depth}] [$core xMax] \
-    {^u_cap_pipe\.cap_out ^u_merger\.cand_(valid|data)}]
+    {^u_cap_pipe\.cap_out ^u_merger\.}]
 
 foreach {side west east patterns} $ends {
   set region [odb::dbRegion_create $block ${side}_end]
