@@ -784,6 +784,7 @@ def case_basic():
     case.search(0, 63, link_en=True, link=2)
     case.search(0, 63, link_en=True, link=0, ready=(2, 128))
     table_sweep(case)
+    mask_words(case)
     case.end()
     return case
 
@@ -808,6 +809,63 @@ def table_sweep(case):
         case.configure([term_addr(tag) for tag in tags], bits)
         case.load()
         case.search(first, first + count - 1)
+
+
+def mask_words(case):
+    """One superblock per term that only that term passes at level 1, beside a last term whose mask
+    has bits in every mask word and in none of these entries. The bitmap register ends a LOAD on
+    the last term, so a mask word that takes it in place of its own term's bits prunes that term's
+    superblock and loses its candidate."""
+    rng = random.Random(29)
+    single = NUM_TERMS - 1
+    first = case.index.newest + 1
+    assert first % 16 == 0
+    tid, opcode = 0x3A5, 0x5C
+
+    # Tags that pass only their own superblock
+    tags, entries = [], []
+    while len(tags) < single:
+        tag = rng.getrandbits(64)
+        entry = m.record_bitmap(tag, tid, opcode)
+        own = m.field_bits("address", tag)
+        if (all(own & other != own for other in entries)
+                and all(m.field_bits("address", other) & entry != m.field_bits("address", other)
+                        for other in tags)):
+            tags.append(tag)
+            entries.append(entry)
+
+    # Last term
+    used = 0
+    for entry in entries:
+        used |= entry
+    while True:
+        last = m.Term(address=rng.getrandbits(64), tid=rng.getrandbits(16), opcode=rng.getrandbits(8),
+                      fields=7)
+        mask = last.mask()
+        if not mask & used and all(mask >> (32 * w) & m.MASK32 for w in range(4)):
+            break
+
+    for t, tag in enumerate(tags):
+        base = first + 16 * t
+        held = base + (5 * t + 3) % 16
+        for n in range(base, base + 16):
+            case.block(n, [case.record(address=tag, tid=tid, opcode=opcode)] if n == held else [])
+    case.sync()
+    case.configure([term_addr(tag) for tag in tags] + [last],
+                   table_from(lambda h: bin(h % (1 << single)).count("1") == 1))
+    case.load()
+
+    # Any word of any term taken from the last term prunes
+    masks = case.loaded.masks
+    for t in range(single):
+        entry = case.index.entries[first // 16 + t]
+        for w in range(4):
+            word = m.MASK32 << (32 * w)
+            broken = masks[:t] + [masks[t] & ~word | masks[single] & word] + masks[t + 1:]
+            possible = sum(1 << s for s, bits in enumerate(broken) if entry & bits == bits)
+            assert not case.loaded.survive[possible]
+    found = case.search(first, first + 16 * single - 1)
+    assert candidates(found) == single
 
 
 # WRAP
