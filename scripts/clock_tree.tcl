@@ -147,6 +147,40 @@ if {[llength $unclocked] > 0} {
   lappend failures "[llength $unclocked] flop clock pins have no clock arrival (first [lindex $unclocked 0])"
 }
 
+# LEAF REACH
+# Manhattan distance from each flop to the cell that drives its clock pin,
+# centre to centre, against the aim of 150 um.
+set reach_aim 150.0
+set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set reach {}
+foreach pin $flop_pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set net [[$inst findITerm [get_name [$pin port]]] getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set sink_box [$inst getBBox]
+  set driver_box [$driver getBBox]
+  set distance [expr {(abs(([$sink_box xMin] + [$sink_box xMax]) - ([$driver_box xMin] + [$driver_box xMax])) \
+    + abs(([$sink_box yMin] + [$sink_box yMax]) - ([$driver_box yMin] + [$driver_box yMax]))) / 2.0 / $dbu}]
+  foreach clock [dict keys [clock_arrivals $pin]] {
+    if {![dict exists $reach $clock]} {
+      dict set reach $clock [list 0 0.0]
+    }
+    lassign [dict get $reach $clock] over farthest
+    if {$distance > $reach_aim} {
+      incr over
+    }
+    dict set reach $clock [list $over [expr {max($farthest, $distance)}]]
+  }
+}
+
 # FIGURES
 # {clock {count min mean max}} over a group of sinks
 proc spread {pins} {
@@ -270,6 +304,12 @@ if {[info exists by_group]} {
         $clock all_flops "" $low "" $high [expr {$high - $low}]]
     }
   }
+}
+lappend lines ""
+dict for {clock figures} $reach {
+  lassign $figures over farthest
+  lappend lines [format "reach     %-8s %6d flops over %.0f um from their clock driver, farthest %.0f um" \
+    $clock $over $reach_aim $farthest]
 }
 lappend lines ""
 foreach failure $failures {

@@ -7,6 +7,14 @@ patience = 3
 [vars]
 variant = "eco2"
 
+# Power at the peak workload: the unpruned search of test=workload, between
+# the two figures that the bench prints around it, while the capture bus
+# carries a random word in every cycle.
+[power]
+workload = "test=workload"
+from_ns = "search_start_ns"
+to_ns = "search_end_ns"
+
 [files]
 synth = "build/slice/results/ihp-sg13g2/tse_slice/base/1_2_yosys.v"
 odb = "build/slice/results/ihp-sg13g2/tse_slice/$variant/6_final.odb"

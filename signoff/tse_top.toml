@@ -3,9 +3,11 @@ design = "design.json"
 patience = 4
 
 # The routed database of the second ECO round (make top-eco2); its make
-# targets read the databases before it with -D variant=base and eco.
+# targets read the databases before it with -D variant=base and eco. A
+# layout run in another work folder is read with -D work=FOLDER.
 [vars]
 variant = "eco2"
+work = "top"
 
 # The kit's main DRC rules only, as sign-off runs them at a release of over
 # 10,000 cells: with the extra rules one tile of the top took over 3 hours
@@ -13,10 +15,18 @@ variant = "eco2"
 [decks]
 extra_rules = false
 
+# Power at the peak workload: the unpruned search of test=workload, between
+# the two figures that the bench prints around it, while the capture bus
+# carries a random word in every cycle.
+[power]
+workload = "test=workload"
+from_ns = "search_start_ns"
+to_ns = "search_end_ns"
+
 [files]
-synth = "build/top/results/ihp-sg13g2/tse_top/base/1_2_yosys.v"
-odb = "build/top/results/ihp-sg13g2/tse_top/$variant/6_final.odb"
-gds = "build/top/results/ihp-sg13g2/tse_top/$variant/6_final.gds"
+synth = "build/$work/results/ihp-sg13g2/tse_top/base/1_2_yosys.v"
+odb = "build/$work/results/ihp-sg13g2/tse_top/$variant/6_final.odb"
+gds = "build/$work/results/ihp-sg13g2/tse_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -128,14 +138,12 @@ scheme = "qualified"
 from = ["u_apb_regs.gen_term[*].u_address_hi.value", "u_apb_regs.gen_term[*].u_address_lo.value", "u_apb_regs.gen_term[*].u_id_op.value", "u_apb_regs.gen_term[*].u_fields.value", "u_apb_regs.gen_term[*].u_win_hi.value", "u_apb_regs.gen_term[*].u_win_lo.value", "u_apb_regs.gen_table[*].u_word.value"]
 reason = "term values, windows and the truth table, held while LOAD runs and copied by clk_core after the LOAD toggle is synchronized"
 
-# The core clips the range against the held blocks in every cycle, so its
-# registers follow RANGE and LINK without an enable. The values are static
-# by the time START arrives: the host writes them first, START takes three
-# synchronizer cycles, and writes to them are refused while a search runs.
+# RANGE and LINK are held from START until the search ends, and the core
+# takes them into its own registers on the synchronized START event.
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_apb_regs.range_lo", "u_apb_regs.range_hi", "u_apb_regs.link", "u_apb_regs.link_enable"]
-reason = "quasi-static range and link, written before START and refused while a search runs; the clipped copies in clk_core settle before the synchronized START toggle uses them"
+reason = "range and link, refused while a search runs and copied by clk_core on the synchronized START toggle"
 
 [[crossing]]
 scheme = "qualified"
