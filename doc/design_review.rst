@@ -216,3 +216,22 @@ Found while the floorplan and clocking notes were derived.
        exception.
      - the bench's check that no block leaves twice, in every run, and the
        slice's port budget in the timing check
+   * - 16
+     - RANGE and LINK cross from ``pclk`` into ``clk_core`` without a
+       qualifier. The core clipped the range against the index in every
+       cycle, straight from the APB registers, so the only safeguard was
+       that the host writes RANGE before START. A RANGE write that lands
+       while the START toggle is still in its synchronizer would be clipped
+       half old and half new in the cycle that launches the scan. Sign-off
+       could only take the crossing as unverified (scheme ``other``).
+     - medium
+     - The synchronized START event copies RANGE and LINK into ``clk_core``
+       registers, and the level-1 scan is launched two cycles later, once
+       the clipped range reads the copies. APB already refuses RANGE and
+       LINK writes from START until the search ends, so the copies are
+       taken from held values and the crossing is qualified by the START
+       synchronizer. A search takes two cycles more (``search_cycles``
+       526).
+     - ``test=workload``, ``test=links`` and ``test=wrap`` (ranges and links
+       changed between searches), and the ``crossings`` check with the
+       crossing listed as ``qualified``

@@ -302,13 +302,17 @@ Top pins
      - place
      - layers
    * - west
-     - ``rec_tvalid``, ``rec_tdata``, ``bc_valid``, ``bc_block``, ``cap_in``
-     - 428
+     - ``rec_tvalid``, ``rec_tdata``, ``bc_valid``, ``bc_block``, ``cap_in``,
+       and the scan ports of the two west slices and of the west half of
+       the top's own chains
+     - 478
      - the spine, 2 um clear of the slices
      - Metal3 and Metal5
    * - east
-     - ``cap_out``, ``cand_valid``, ``cand_data``, ``cand_ready``
-     - 322
+     - ``cap_out``, ``cand_valid``, ``cand_data``, ``cand_ready``, and the
+       scan ports of the two east slices and of the east half of the top's
+       own chains
+     - 370
      - the spine, 2 um clear of the slices
      - Metal3 and Metal5
    * - north
@@ -317,10 +321,9 @@ Top pins
      - the north channel, 2 um clear of the slices
      - Metal2 and Metal4
    * - south
-     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
-     - 72
-     - the south channel, 2 um clear of the slices
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
+     - 4
+     - the south channel, ``clk_core`` in its middle
      - Metal2 and Metal4
    * - north, south
      - supply taps, three per rail north and two south
@@ -328,9 +331,24 @@ Top pins
      - on the bars, see Taps
      - TopMetal1
 
-West pins sit every 0.8 um on average, so each layer has one every 1.6 um
-(about four tracks). The 83 north pins share 74 tracks on each of two layers
+West pins sit every 1.25 um on average, so each layer has one every 2.5 um
+(about six tracks). The 83 north pins share 74 tracks on each of two layers
 across the channel, and run down it to the spine.
+
+``clk_core`` is placed on Metal4 in the middle of the south channel with no
+other pin within 8 um, so that the clock tree's non-default rule (double
+spacing) holds from the port up the channel to the root buffer. The other
+three south pins lie on either side of it. The scan ports do not share the
+channel with the clock, since a ``scan_out`` net toggles in functional mode.
+
+The scan ports lie beside their chains' ends. A slice's 16 ports are on the
+edge on that slice's side, and the top's own chains of each clock are shared
+between the two edges. Each of those chains gets a band of its edge for its
+two ports, and the stitching gives it the flops of the matching horizontal
+band of its half of the spine. The chain runs out along the upper half of the
+band and back along the lower half, so both of its ends lie at the edge. The
+floorplan check (``make top-check-floorplan``) holds the placed top to this
+plan.
 
 Routing layers
 ~~~~~~~~~~~~~~

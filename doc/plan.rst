@@ -65,6 +65,29 @@ SRAMs are the kit's ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
 The wrappers tie the BIST inputs inactive, ``A_BM`` to all ones and
 ``A_DLY`` high.
 
+Size
+----
+
+The first estimates were 15,000 cells a slice and 13,000 for the top's own
+logic. The first synthesis at ten terms gave about 13,000 cells a slice and
+33,000 for the top's own logic, and these are the planned sizes. The top's
+own logic is larger because its registers dominate: the ten term masks, the
+1,024-entry survive table and its APB copy, and the two 288-bit capture
+stages are all flops (``runs/01-num-terms.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells (first synthesis, ten terms)
+     - copies
+   * - ``tse_slice``
+     - about 13,000
+     - 4
+   * - ``tse_top``, own logic
+     - about 33,000
+     - 1
+
 Slice interface
 ---------------
 
@@ -194,9 +217,11 @@ toggles the load report back to ``pclk``.
 START
 ~~~~~
 
-The START toggle crosses likewise, with ``RANGE`` and ``LINK`` as qualified
-data. The controller clips the range to the index, takes the chain heads and
-pulses ``srch_start``; the level-1 scan starts in the same cycle. For each
+The START toggle crosses likewise. The synchronized event copies ``RANGE``
+and ``LINK`` into ``clk_core`` registers, so they are qualified data. Two
+cycles later, once the clipped range reads the copies, the controller takes
+the chain heads and pulses ``srch_start``, and the level-1 scan starts in the
+same cycle. For each
 slice ``s`` and link ``L``, with ``N = NEWEST``:
 
 * the range's older part is its held blocks above ``N``, and its newer part
