@@ -22,6 +22,8 @@ include flow/slice.mk
 include flow/top.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/floorplan.mk
 
 # SIGN-OFF
 signoff-function:

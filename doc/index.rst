@@ -13,4 +13,5 @@ hardened slice.
    clocking
    floorplan
    integration
+   release
    design_review
