@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all bench cases fourstate lint signoff-function signoff-early ci signoff signoff-levels signoff-own clean
+.PHONY: top-build signoff-slice signoff-top
 
 all: bench
 
@@ -38,23 +39,37 @@ ci:
 	bash scripts/ci.sh
 
 # FULL SIGN-OFF
-# Rebuilds both levels from the sources to GDS, runs the sign-off command at
-# each level, and then the project's own checks. It takes hours and runs
-# outside CI. The slice must pass at its own level before the top's levels
-# check can pass.
+# Rebuilds both levels from the sources to GDS, the ECO rounds and the
+# extractions that they read included, runs the sign-off command at each
+# level and then the project's own checks, and stops at the first failure.
+# It takes hours and runs outside CI. The slice's sign-off runs beside the
+# top's layout, since the top's levels and power checks read its result.
+TOP_CLOSURE ?= top-eco2
+
 signoff: clean
 	$(MAKE) --no-print-directory slice-eco2
 	$(MAKE) --no-print-directory slice-abstract
-	$(MAKE) --no-print-directory top-synth top-eco2
-	$(MAKE) --no-print-directory -k signoff-levels signoff-own
+	$(MAKE) --no-print-directory -j 2 signoff-slice top-build
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-own
 
-signoff-levels:
-	signoff run signoff/tse_slice.toml -j 8
+top-build:
+	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory $(TOP_CLOSURE)
+
+signoff-slice:
+	signoff run signoff/tse_slice.toml -j 4
+
+signoff-top:
 	signoff run signoff/tse_top.toml -j 8
 
+signoff-levels: signoff-slice
+	$(MAKE) --no-print-directory signoff-top
+
 signoff-own:
-	$(MAKE) --no-print-directory -k fourstate scan-chains-slice scan-chains-top \
-	  scan-shift-slice scan-shift-top clock-tree flat-timing grid-margin
+	$(MAKE) --no-print-directory fourstate slice-check-floorplan top-check-floorplan \
+	  scan-chains-slice scan-chains-top scan-shift-slice scan-shift-top clock-tree \
+	  flat-timing grid-margin
 
 clean:
 	rm -rf build/*
