@@ -1,10 +1,10 @@
 name,figure,value
-tse_slice,bench_linked_search_cycles,523
-tse_slice,bench_pruned_linked_search_cycles,72
-tse_slice,bench_pruned_search_cycles,74
+tse_slice,bench_linked_search_cycles,524
+tse_slice,bench_pruned_linked_search_cycles,74
+tse_slice,bench_pruned_search_cycles,77
 tse_slice,bench_search_beats,236
-tse_slice,bench_search_cycles,524
-tse_slice,bench_search_end_ns,66101.2
+tse_slice,bench_search_cycles,526
+tse_slice,bench_search_end_ns,66116.2
 tse_slice,bench_search_start_ns,62152.5
 tse_slice,cell_area_um2,414728
 tse_slice,core_area_um2,1.29817e+06
@@ -13,7 +13,7 @@ tse_slice,excepted_endpoints,0
 tse_slice,exceptions,4
 tse_slice,hold_slack_ns,0.05495
 tse_slice,period_ns,7.5
-tse_slice,power_mw,14.69
+tse_slice,power_mw,25.6601
 tse_slice,setup_slack_ns,0.290452
 tse_slice,synth_cells,12907
 tse_slice,timed_endpoints,23502
