@@ -292,10 +292,8 @@ module tse_apb_regs import tse_pkg::*; (
   end
 
   // TRUTH TABLE
-  // The table's flops lie beside the survive bits that they load, spread
-  // along the spine, so a clock gate serves only a byte of a word.
   for (genvar index = 0; index < TABLE_WORDS; index++) begin : gen_table
-    tse_gated_reg #(.WIDTH(32), .GATE_WIDTH(8)) u_word (
+    tse_gated_reg #(.WIDTH(32)) u_word (
       .clk        (pclk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),

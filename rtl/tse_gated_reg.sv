@@ -1,7 +1,6 @@
-// Register bank word written through clock gates of its own.
+// Register bank word written through its own clock gate.
 module tse_gated_reg #(
   parameter int               WIDTH       = 32,
-  parameter int               GATE_WIDTH  = WIDTH,  // bits behind one clock gate
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
@@ -12,22 +11,20 @@ module tse_gated_reg #(
   output logic [WIDTH-1:0] value
 );
 
-  for (genvar group = 0; group < WIDTH / GATE_WIDTH; group++) begin : gen_gate
-    logic gated_clk;
+  logic gated_clk;
 
-    tse_clkgate u_gate (
-      .clk         (clk),
-      .enable      (write),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
+  tse_clkgate u_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value[GATE_WIDTH*group +: GATE_WIDTH] <= RESET_VALUE[GATE_WIDTH*group +: GATE_WIDTH];
-      end else begin
-        value[GATE_WIDTH*group +: GATE_WIDTH] <= write_data[GATE_WIDTH*group +: GATE_WIDTH];
-      end
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value <= RESET_VALUE;
+    end else begin
+      value <= write_data;
     end
   end
 

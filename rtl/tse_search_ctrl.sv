@@ -235,59 +235,50 @@ module tse_search_ctrl import tse_pkg::*; (
     .bitmap         (term_bitmap)
   );
 
+  logic         bitmap_clk;
+  logic [127:0] bitmap_q;
+
+  tse_clkgate u_bitmap_gate (
+    .clk         (clk),
+    .enable      (bitmap_write),
+    .test_enable (scan_en),
+    .gated_clk   (bitmap_clk)
+  );
+
+  always_ff @(posedge bitmap_clk) begin
+    bitmap_q <= term_bitmap;
+  end
+
   // TERM MASKS
   // The current term's mask is also kept in its own register, which the
-  // mask beats read without a wide multiplexer. Each mask word has a clock
-  // gate of its own, so that a gate drives only flops of one part of the
-  // spine and its branch of the clock tree stays short.
-  localparam int MASK_WORDS = 4;
-
-  logic [127:0] bitmap_q;
+  // mask beats read without a wide multiplexer.
+  logic         hash_clk;
   logic [127:0] hash_q;
 
-  for (genvar word = 0; word < MASK_WORDS; word++) begin : gen_hash_word
-    logic bitmap_clk;
-    logic hash_clk;
+  tse_clkgate u_hash_gate (
+    .clk         (clk),
+    .enable      (hash_write),
+    .test_enable (scan_en),
+    .gated_clk   (hash_clk)
+  );
 
-    tse_clkgate u_bitmap_gate (
-      .clk         (clk),
-      .enable      (bitmap_write),
-      .test_enable (scan_en),
-      .gated_clk   (bitmap_clk)
-    );
-
-    tse_clkgate u_hash_gate (
-      .clk         (clk),
-      .enable      (hash_write),
-      .test_enable (scan_en),
-      .gated_clk   (hash_clk)
-    );
-
-    always_ff @(posedge bitmap_clk) begin
-      bitmap_q[32*word +: 32] <= term_bitmap[32*word +: 32];
-    end
-
-    always_ff @(posedge hash_clk) begin
-      hash_q[32*word +: 32] <= bitmap_q[32*word +: 32];
-    end
+  always_ff @(posedge hash_clk) begin
+    hash_q <= bitmap_q;
   end
 
   for (genvar term = 0; term < NUM_TERMS; term++) begin : gen_mask
+    logic         mask_clk;
     logic [127:0] mask_q;
 
-    for (genvar word = 0; word < MASK_WORDS; word++) begin : gen_word
-      logic mask_clk;
+    tse_clkgate u_gate (
+      .clk         (clk),
+      .enable      (hash_write && (hash_target == TERM_BITS'(term))),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
 
-      tse_clkgate u_gate (
-        .clk         (clk),
-        .enable      (hash_write && (hash_target == TERM_BITS'(term))),
-        .test_enable (scan_en),
-        .gated_clk   (mask_clk)
-      );
-
-      always_ff @(posedge mask_clk) begin
-        mask_q[32*word +: 32] <= bitmap_q[32*word +: 32];
-      end
+    always_ff @(posedge mask_clk) begin
+      mask_q <= bitmap_q;
     end
 
     assign term_masks[term] = mask_q;
@@ -296,13 +287,10 @@ module tse_search_ctrl import tse_pkg::*; (
   // SURVIVE TABLE
   // Each pass ORs along the top index bit and then rotates the index by one
   // bit, so the wiring is fixed and NUM_TERMS passes visit every bit once.
-  localparam int SURVIVE_GROUP = 64;               // flops behind one clock gate
-
   logic [TERM_BITS:0]    survive_left_q;
   logic [TABLE_SIZE-1:0] survive_merged;
   logic [TABLE_SIZE-1:0] survive_next;
-  logic [TABLE_SIZE-1:0] table_bits;
-  logic                  survive_enable;
+  logic                  survive_clk;
 
   always_comb begin
     for (int index = 0; index < TABLE_SIZE; index++) begin
@@ -327,25 +315,18 @@ module tse_search_ctrl import tse_pkg::*; (
     end
   end
 
-  assign survive_enable = load_go || (survive_left_q != '0);
-  assign table_bits = table_words;
+  tse_clkgate u_survive_gate (
+    .clk         (clk),
+    .enable      (load_go || (survive_left_q != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (survive_clk)
+  );
 
-  for (genvar group = 0; group < TABLE_SIZE / SURVIVE_GROUP; group++) begin : gen_survive
-    logic survive_clk;
-
-    tse_clkgate u_gate (
-      .clk         (clk),
-      .enable      (survive_enable),
-      .test_enable (scan_en),
-      .gated_clk   (survive_clk)
-    );
-
-    always_ff @(posedge survive_clk) begin
-      if (load_go) begin
-        survive[SURVIVE_GROUP*group +: SURVIVE_GROUP] <= table_bits[SURVIVE_GROUP*group +: SURVIVE_GROUP];
-      end else begin
-        survive[SURVIVE_GROUP*group +: SURVIVE_GROUP] <= survive_next[SURVIVE_GROUP*group +: SURVIVE_GROUP];
-      end
+  always_ff @(posedge survive_clk) begin
+    if (load_go) begin
+      survive <= table_words;
+    end else begin
+      survive <= survive_next;
     end
   end
 

@@ -56,3 +56,21 @@ puts "antennas: $::antenna_count diodes beside slice pins and the gates they dri
 global_connect
 detailed_placement
 check_placement -verbose
+
+# GATED CLOCK RULES
+# The trees below the spine's clock gates take the plain rule. With a gate
+# for every word of the masks, the survive table and the APB table, their
+# double-spaced upper levels crowded the horizontal layers over the survive
+# table and global routing kept about 4,000 overflows (runs/10). The main
+# trees from clk_core and pclk keep their rule from the port to the gates.
+set plain 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[regexp {(gated_clk|mask_clk|survive_clk|hash_clk|bitmap_clk)$} [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr plain
+  }
+}
+puts "antennas: $plain gated clock nets take the plain rule"
