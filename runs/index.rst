@@ -180,3 +180,33 @@ where the run stopped before global or detailed routing.
      - 0 router; DRC 3 of 3; LVS pass; 1 antenna net
      - 975,503 um2
      - 09-top-eco-round-two.rst
+   * - top, new pin plan, merger free (build/top5, commit 107d170 flow with the pin plan of 7cf7d0c less the merger region)
+     - tse_top
+     - 3_place (stopped)
+     - -1.624 ns
+     - -129.4 ns
+     - ideal clocks
+     - -
+     - -
+     - 839,759 um2
+     - 10-top-rebuild.rst
+   * - top, new pin plan, merger at the east end, a clock gate per register word (build/top6, commit 7cf7d0c)
+     - tse_top
+     - 5_1_grt (stopped)
+     - +0.070 ns (placed)
+     - 0
+     - -
+     - about 3,400 after 10 extra iterations
+     - -
+     - -
+     - 10-top-rebuild.rst
+   * - top, one clock gate per register, gated trees on the plain rule (build/top7, commit f6727a7)
+     - tse_top
+     - 5_1_grt
+     - +0.041 ns (after repair at global route)
+     - 0
+     - +0.050 ns (367 hold buffers)
+     - 0 after 12 extra iterations
+     - -
+     - -
+     - 10-top-rebuild.rst
