@@ -450,6 +450,17 @@ pin straps. The specification allows 2% at 1.25 times the workload's power.
 Static drop scales with current, so at the workload's power this is 1.6%, of
 which the top has 1.0% (12 mV at 1.2 V) and the slice 0.6% (7.2 mV).
 
+Sign-off takes the power of the peak workload: the unpruned ten-term search
+of ``test=workload`` in all slices, between the two lines that the bench
+prints around it (``FIGURE search_start_ns`` and ``search_end_ns``, about
+4 us), while the capture bus carries a random 288-bit word in every cycle.
+Both levels' ``[power]`` sections name that window, and every IR and
+electromigration figure rests on the power of its own level over it. The
+slice then takes 25.66 mW at the typical corner (14.69 mW over the whole
+run), and its grid drops 1.32 mV on VDD and 1.44 mV on VSS at 1.25 times
+that (``make grid-margin-slice``). The top's figure counts each slice with
+the power of the slice's own sign-off run.
+
 The first power estimate is about 120 mW at the typical corner, which is
 100 mA on each rail at 1.2 V. It splits as follows (estimate):
 
