@@ -63,6 +63,9 @@ top-finish: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
 
 # ECO stage on the routed top, in a flow variant of its own. It repairs on
 # the extraction that sign-off makes of the routed top.
+# TOP_ECO_REROUTE_NETS names clock nets that the round routes afresh without
+# their non-default rule (flow/top/eco.tcl).
+TOP_ECO_REROUTE_NETS ?= pclk
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/eco
 TOP_ECO_SIGNOFF := $(TOP_WORK)/eco-signoff
 top-eco: top-finish
@@ -72,14 +75,12 @@ top-eco: top-finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
-	  TOP_ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)/parasitics RUN_LOG_NAME_STEM=6_0_eco
+	  TOP_ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)/parasitics TOP_ECO_REROUTE_NETS="$(TOP_ECO_REROUTE_NETS)" \
+	  RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Second ECO round, on the first round's database and sign-off's extraction
-# of it. TOP_ECO_REROUTE_NETS names nets to route afresh without their
-# non-default rule; the round on the old south-channel pin plan gave it
-# clk_core, which the first round's router had left open (runs/08).
-TOP_ECO_REROUTE_NETS ?=
+# of it.
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/eco2
 TOP_ECO2_SIGNOFF := $(TOP_WORK)/eco2-signoff
 top-eco2: top-eco
@@ -93,7 +94,7 @@ top-eco2-route:
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_0_routed.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
 	  TOP_ECO_SPEF_DIR=$(TOP_ECO2_SIGNOFF)/parasitics TOP_ECO_ROUND=2 \
-	  $(if $(TOP_ECO_REROUTE_NETS),TOP_ECO_REROUTE_NETS="$(TOP_ECO_REROUTE_NETS)") RUN_LOG_NAME_STEM=6_0_eco
+	  TOP_ECO_REROUTE_NETS="$(TOP_ECO_REROUTE_NETS)" RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # Slow-corner timing and a picture of the placed top

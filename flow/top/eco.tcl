@@ -269,14 +269,15 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets rerouted"
 
-# NETS ROUTED AFRESH (round 2)
-# TOP_ECO_REROUTE_NETS names port nets that the first round's router left
-# open. Each loses its wire and its non-default rule (clk_core's pin sits at
-# the minimum pin pitch between two others, so the rule's 0.42 um spacing
-# can't hold there), and so does each net with a port within 5 um of it. The
-# pins are connected again so that global routing takes the nets as new.
+# NETS ROUTED AFRESH
+# TOP_ECO_REROUTE_NETS names clock port nets whose pin sits at the minimum
+# pin pitch between others, so that their rule's 0.42 um spacing can't hold
+# there (clk_core on the old south-channel plan, pclk among the APB pins).
+# Each loses its wire and its non-default rule, and so does each net with a
+# port within 5 um of it. The pins are connected again so that global
+# routing takes the nets as new.
 set fresh [dict create]
-if {$eco_round >= 2 && [info exists ::env(TOP_ECO_REROUTE_NETS)]} {
+if {[info exists ::env(TOP_ECO_REROUTE_NETS)] && $::env(TOP_ECO_REROUTE_NETS) ne ""} {
   set near [expr {5 * $dbu}]
   foreach name $::env(TOP_ECO_REROUTE_NETS) {
     set net [$block findNet $name]
