@@ -63,9 +63,9 @@ top-finish: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
 
 # ECO stage on the routed top, in a flow variant of its own. It repairs on
 # the extraction that sign-off makes of the routed top.
-# TOP_ECO_REROUTE_NETS names clock nets that the round routes afresh without
+# TOP_ECO_REROUTE_NETS may name clock nets that the round routes afresh without
 # their non-default rule (flow/top/eco.tcl).
-TOP_ECO_REROUTE_NETS ?= pclk
+TOP_ECO_REROUTE_NETS ?=
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/eco
 TOP_ECO_SIGNOFF := $(TOP_WORK)/eco-signoff
 top-eco: top-finish
