@@ -68,9 +68,14 @@ top-finish: top-slice-views $(TOP_WORK)/tse_slice_ports.sv $(TOP_SRAM_VIEWS)
 TOP_ECO_REROUTE_NETS ?=
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/eco
 TOP_ECO_SIGNOFF := $(TOP_WORK)/eco-signoff
+# The slack run is for its extraction: its verdict is what the round repairs,
+# so only a missing SPEF stops the target.
+top_eco_spef = cd $(TOP_ROOT) && { signoff run signoff/tse_top.toml -D variant=$(1) --only slack \
+	  -j 4 --out $(2) || true; } && test -s $(2)/parasitics/slow_1p08V_125C.spef \
+	  && test -s $(2)/parasitics/fast_1p32V_m40C.spef
+
 top-eco: top-finish
-	cd $(TOP_ROOT) && signoff run signoff/tse_top.toml -D variant=base --only slack \
-	  -j 4 --out $(TOP_ECO_SIGNOFF)
+	$(call top_eco_spef,base,$(TOP_ECO_SIGNOFF))
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
@@ -84,8 +89,7 @@ top-eco: top-finish
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/eco2
 TOP_ECO2_SIGNOFF := $(TOP_WORK)/eco2-signoff
 top-eco2: top-eco
-	cd $(TOP_ROOT) && signoff run signoff/tse_top.toml -D variant=eco --only slack \
-	  -j 4 --out $(TOP_ECO2_SIGNOFF)
+	$(call top_eco_spef,eco,$(TOP_ECO2_SIGNOFF))
 	$(MAKE) --no-print-directory top-eco2-route
 
 top-eco2-route:
