@@ -232,6 +232,23 @@ The tree's aims (under 0.35 ns of skew, no flop over 150 um from its clock
 driver) are not met, and the insertion grew by about 0.38 ns. Global
 routing ended with no overflow after 12 extra iterations, and after its
 repair the slow corner had +0.041 ns of setup slack and hold was met with
-0.05 ns of margin (367 hold buffers). Detailed routing started from there.
-Its result, the ECO round and the full sign-off of the rebuilt top are not
-part of this record.
+0.05 ns of margin (367 hold buffers).
+
+Detailed routing and sign-off's slack
+-------------------------------------
+
+Detailed routing ended with no violation after 31 minutes at 8 threads,
+against 1 h 58 min and two violations left on the first pass's south-channel
+plan. From its 7th iteration one violation had stayed, Metal4 spacing on
+``pclk`` at its north pin among the APB pins, and the last iterations
+cleared it. Sign-off's slack check on the routed base (``--only slack -D
+variant=base``, the extraction that the ECO round reads) then gave::
+
+    figures: period_ns=7.5 setup_slack_ns=-1.1259 hold_slack_ns=-0.014759
+
+The five setup misses at the slow corner all lie in the level-1 scan, from
+``u_l1_scan.entry_q`` to ``possible_q`` and ``found_q``, through cells left
+at their smallest size on long wires (an ``sg13g2_buf_2`` on 345 fF at
+1.10 ns of slew, an ``sg13g2_inv_1`` on 123 fF, an ``sg13g2_a22oi_1`` on
+106 fF). Global routing's estimate had put the same database at +0.041 ns.
+The ECO round repairs on that extraction.

@@ -210,3 +210,13 @@ where the run stopped before global or detailed routing.
      - -
      - -
      - 10-top-rebuild.rst
+   * - top, rebuilt, routed base (build/top7, commit f6727a7 flow)
+     - tse_top
+     - base 6_final, sign-off slack only
+     - -1.126 ns (sign-off, slow), 5 endpoints
+     - -
+     - -0.015 ns (sign-off, fast)
+     - 0
+     - 0 router violations after 31 min
+     - -
+     - 10-top-rebuild.rst
