@@ -252,3 +252,24 @@ at their smallest size on long wires (an ``sg13g2_buf_2`` on 345 fF at
 1.10 ns of slew, an ``sg13g2_inv_1`` on 123 fF, an ``sg13g2_a22oi_1`` on
 106 fF). Global routing's estimate had put the same database at +0.041 ns.
 The ECO round repairs on that extraction.
+
+ECO round on the rebuilt top
+----------------------------
+
+The first ECO round (``flow/top/eco.tcl``, round 1, on the extraction of
+``build/top7/eco-signoff``) printed::
+
+    eco: slack before the round
+    worst slack max -1.126
+    worst slack min -0.015
+    eco: 76 antenna nets after routing
+    eco: slack after repair, on the extraction read above
+    worst slack max 0.106
+    worst slack min 0.051
+    eco: 1475 nets rerouted
+    eco: 0 antenna nets after 1 rounds
+
+Its detailed routing ended with no violation. The figures after repair are
+the round's own estimate on the extraction that it read, not sign-off's. At
+the time of this record the round's final report, its GDS and sign-off's
+runs on the round's database had not ended.
