@@ -381,9 +381,10 @@ Slice grid
 
 * Metal1 followpins on all rows, joined by via stacks to each TopMetal1
   strap they cross.
-* TopMetal1 straps 4 um wide at 75.6 um pitch for each rail, VDD and VSS
-  37.8 um apart, full height. They are the slice's supply pins. The width is
-  set by the top's IR drop (below), not by the slice.
+* TopMetal1 straps 2.2 um wide at 75.6 um pitch for each rail, VDD and VSS
+  37.8 um apart, full height. They are the slice's supply pins (the planned
+  4 um, set by the top's IR drop below, was built at 2.2 um; the measured
+  drops below rest on 2.2 um).
 * Metal5 straps 2 um wide at 10 um pitch for each rail, over the SRAM rows
   only, so Metal5 over the logic band stays with signals. They cross the
   SRAMs' Metal4 pins (``VDD!`` over the periphery, ``VDDARRAY!`` over the
@@ -398,18 +399,23 @@ Top grid
   spine. A slice placed MX keeps its straps' x, so each column runs from the
   north bar to the south bar, 1,798 um.
 * Metal1 followpins in the spine, joined by via stacks to the columns.
-  Metal5 straps 4 um wide across the spine, VDD and VSS in turn every
+  Metal5 straps 1.8 um wide across the spine, VDD and VSS in turn every
   37.8 um, tie the columns together and take about a tenth of the spine's
   Metal5 tracks. Over each superblock SRAM, Metal5 straps cross the lower
   38 um of the macro, where its Metal4 supply pins lie.
-* Bars of TopMetal1, 18 um wide, along the north and south margins. North
+* Bars of TopMetal1, 14 um wide, along the north and south margins. North
   has VDD outside and VSS inside, south has VSS outside and VDD inside, so
-  each rail dives at one margin only.
-* A column of the outer rail crosses the inner bar on a Metal5 underpass
-  10 um wide and about 30 um long. The slice abstract blocks Metal5, so the
-  inner bar is notched 9 um deep and 8 um wide around each such column,
-  which lands on its underpass with a 4 x 7 um TopVia1 array outside the
-  slice. The far end of the underpass rises straight into the outer bar.
+  each rail dives at one margin only (``flow/top/supply.tcl``).
+* A column of the outer rail stops 2.5 um short of the inner bar and crosses
+  under it on a Metal5 underpass 9 um wide and 35 um long, outside the
+  slice. Each end of the underpass meets a TopMetal1 landing of the same
+  width, 8 um long, joined to it by a TopVia1 array of 9 by 8 cuts; one
+  landing carries on into the column, the other into the outer bar. The
+  columns themselves are the slices' 2.2 um pin straps. Until the rebuild
+  of build/top9 the underpass and its landings had the column's 2.2 um
+  width, a single file of 8 cuts each, and the end cut beside the south VSS
+  tap carried 86.4% of TopVia1's DC limit at 1.25 times the peak-search
+  power (runs/11-grid-margin.txt).
 
 Taps
 ~~~~
@@ -529,9 +535,11 @@ Electromigration
 Current density in every grid segment and via must stay under 70% of the
 technology LEF's DC limit at 1.25 times the workload's power. The project's
 check reads the current files of the sign-off IR run, scales them by 1.25 and
-compares each segment and via. The LEF gives cut layers a density per square
-micron of cut, and the check multiplies it by each cut's area. That is the
-stricter reading of the figure.
+compares each segment and via. It reads a cut layer's figure as a current
+per cut, as the sign-off command's guide to the kit's limits does ('signoff
+help closing', Power): 'in mA per um or per cut'. The plan had first read it
+per square micron of cut, which would give a 0.19 um cut 14 uA; the table
+below gives both readings for the vias.
 
 .. list-table::
    :header-rows: 1
@@ -548,15 +556,18 @@ stricter reading of the figure.
    * - TopMetal1
      - 15 mA/um
      - 10.5 mA/um
-   * - Via4 (0.19 um cut)
-     - 0.4 mA/um2
-     - 10.1 uA a cut
+   * - Via1 to Via4 (0.19 um cut)
+     - 0.4 mA a cut
+     - 0.28 mA a cut (10.1 uA read per square micron)
    * - TopVia1 (0.42 um cut)
-     - 1.4 mA/um2
-     - 0.173 mA a cut
+     - 1.4 mA a cut
+     - 0.98 mA a cut (0.173 mA read per square micron)
    * - TopVia2 (0.9 um cut, chip side)
-     - 10 mA/um2
-     - 5.67 mA a cut
+     - 10 mA a cut
+     - 7 mA a cut (5.67 mA read per square micron)
+
+The sizing below is the plan's, made with the per-square-micron reading;
+the measured figures are in the release note and runs/.
 
 At 1.25 times the estimate each rail carries 125 mA. We size the taps and
 bars so that either edge alone could feed the whole rail, because the split

@@ -64,7 +64,10 @@ export POST_PDN_TCL = $(TOP_FLOW)/supply.tcl
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
 export TOP_END_REGION_WIDTH = 250
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/stitch.tcl
+# The APB table's words are drawn to this share of their spread after
+# global placement (flow/top/post_global_place.tcl).
+export TOP_TABLE_CLUSTER = 0.1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/regions_release.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/io_pins.tcl

@@ -310,8 +310,14 @@ repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
 # at 0 as sign-off's func mode holds them: left free, the scan enable's path
 # into the clock gates' enables (-1.128 ns at 7.5 ns, a shift-mode path that
 # has 40 ns) stood first among the round's setup misses.
+# Round 2 repairs to 0.2 ns: on the rebuilt top (build/top8) it printed
+# +0.100 ns after repair, and sign-off then read -0.044 ns on its database,
+# through an sg13g2_inv_1 on 119 fF and an sg13g2_buf_1 on 203 fF
+# (runs/11-top-closure.rst): 0.144 ns between the round's view and
+# sign-off's.
+set setup_margin [expr {$eco_round >= 2 ? 0.2 : 0.1}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 puts "eco: slack after repair in func mode, on the extraction read above and placement estimates on changed nets"

@@ -16,8 +16,15 @@ proc supply_um {value} {
 # Two TopMetal1 bars run along the north and south margins, VDD outside in
 # the north and VSS outside in the south. Every column runs from bar to bar.
 # A column of the outer rail stops short of the inner bar and passes under
-# it on Metal5, landing on TopVia1 arrays each side.
+# it on Metal5, landing on TopVia1 arrays each side. The underpass and its
+# two landings are widened to underpass_width about the column: at the
+# 2.20 um of the slice columns each landing held a single file of eight
+# cuts, and at 1.25 times the peak-search power the end cut beside the
+# south VSS tap carried 1.21 mA, 86.4 % of TopVia1's DC limit, and the
+# Metal5 underpass 67.6 % of its own (runs/11-grid-margin.txt). The columns
+# stand 37.8 um apart, so the widened pieces keep 14 um from the next one.
 set clearance 1.0
+set underpass_width 9.0
 set landing 8.0
 set gap 2.5
 set bar_width 14.0
@@ -102,11 +109,16 @@ foreach side {north south} sign {1 -1} edge [list $north_edge $south_edge] outer
       supply_box $inner_wire $topmetal1 $west $edge $east $inner_far
       continue
     }
+    set half [expr {max(($east - $west) / 2, round($underpass_width * $dbu / 2))}]
+    set wide_west [expr {($west + $east) / 2 - $half}]
+    set wide_east [expr {($west + $east) / 2 + $half}]
     supply_box $outer_wire $topmetal1 $west $edge $east $strap_stop
-    supply_box $outer_wire $metal5 $west $underpass_near $east $underpass_far
+    supply_box $outer_wire $topmetal1 $wide_west $underpass_near $wide_east $strap_stop
+    supply_box $outer_wire $metal5 $wide_west $underpass_near $wide_east $underpass_far
     supply_box $outer_wire $topmetal1 $west $strap_resume $east $outer_far
-    incr vias [supply_vias $outer_wire $topvia1 $west $east $underpass_near $strap_stop]
-    incr vias [supply_vias $outer_wire $topvia1 $west $east $strap_resume $underpass_far]
+    supply_box $outer_wire $topmetal1 $wide_west $strap_resume $wide_east $underpass_far
+    incr vias [supply_vias $outer_wire $topvia1 $wide_west $wide_east $underpass_near $strap_stop]
+    incr vias [supply_vias $outer_wire $topvia1 $wide_west $wide_east $strap_resume $underpass_far]
   }
 }
 
