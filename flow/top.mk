@@ -71,8 +71,9 @@ TOP_ECO_REROUTE_NETS ?=
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/eco
 TOP_ECO_SIGNOFF := $(TOP_WORK)/eco-signoff
 # The slack run is for its extraction: its verdict is what the round repairs,
-# so only a missing SPEF stops the target.
-top_eco_spef = cd $(TOP_ROOT) && { signoff run signoff/tse_top.toml -D variant=$(1) --only slack \
+# so only a missing SPEF stops the target. It reads the top in build/ named
+# by TOP_WORK's last folder (build/top unless TOP_WORK is set).
+top_eco_spef = cd $(TOP_ROOT) && { signoff run signoff/tse_top.toml -D work=$(notdir $(TOP_WORK)) -D variant=$(1) --only slack \
 	  -j 8 --out $(2) || true; } && test -s $(2)/parasitics/slow_1p08V_125C.spef \
 	  && test -s $(2)/parasitics/fast_1p32V_m40C.spef
 

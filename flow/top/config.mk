@@ -65,8 +65,12 @@ export POST_PDN_TCL = $(TOP_FLOW)/supply.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
 export TOP_END_REGION_WIDTH = 250
 # The APB table's words are drawn to this share of their spread after
-# global placement (flow/top/post_global_place.tcl).
-export TOP_TABLE_CLUSTER = 0.1
+# global placement (flow/top/post_global_place.tcl). At 0.1 (build/top9)
+# the words crowded the middle of the spine, and global routing was still
+# in overflow after 30 extra iterations and began to strip the clock tree's
+# non-default rules, so the run was stopped (runs/12). 0 leaves the words
+# where global placement puts them.
+export TOP_TABLE_CLUSTER = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/regions_release.tcl
