@@ -186,9 +186,51 @@ class Shapes:
 
 
 # ELECTROMIGRATION
+def lumped_cuts(rows, shapes, order, kinds):
+    """Cuts behind each via resistor, by cut layer and row number.
+
+    The solver lays its nodes on a grid of its own and joins the cuts that
+    fall near one node into one resistor: on the top's supply landings
+    (flow/top/supply.tcl), where every TopVia1 cut is a via of its own, a
+    landing of 9 by 8 cuts came out as 9 resistors whose lower nodes stand
+    2.52 um apart. Each via of the net is therefore given to the resistor
+    whose lower node lies nearest its centre, within VIA_REACH, and the
+    resistor's current is shared by the cuts that it gathered.
+    """
+    nodes = defaultdict(lambda: defaultdict(list))
+    for number, row in enumerate(rows):
+        lower, upper = row["Node0 Layer"], row["Node1 Layer"]
+        if lower == upper or lower not in order or upper not in order:
+            continue
+        point = (row["Node0 X location"], row["Node0 Y location"])
+        if order.index(lower) > order.index(upper):
+            lower, upper = upper, lower
+            point = (row["Node1 X location"], row["Node1 Y location"])
+        for name in order[order.index(lower) + 1:order.index(upper)]:
+            if kinds.get(name) == "CUT":
+                key = (int(point[0] // shapes.STEP), int(point[1] // shapes.STEP))
+                nodes[name][key].append((point, number))
+    gathered = defaultdict(lambda: defaultdict(int))
+    for name, buckets in nodes.items():
+        for outline, count in shapes.vias.get(name, []):
+            x, y = (outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2
+            best = None
+            for i in (-1, 0, 1):
+                for j in (-1, 0, 1):
+                    key = (int(x // shapes.STEP) + i, int(y // shapes.STEP) + j)
+                    for (node_x, node_y), number in buckets.get(key, []):
+                        distance = ((node_x - x) ** 2 + (node_y - y) ** 2) ** 0.5
+                        if distance <= shapes.VIA_REACH and (best is None or distance < best[0]):
+                            best = (distance, number)
+            if best is not None:
+                gathered[name][best[1]] += count
+    return gathered
+
+
 def check_em(level, net_name, rows, shapes, order, kinds, limits, worst):
     unmatched = 0
-    for row in rows:
+    gathered = lumped_cuts(rows, shapes, order, kinds)
+    for number, row in enumerate(rows):
         current_ma = abs(row["Current"]) * 1e3 * POWER_SCALE
         lower, upper = row["Node0 Layer"], row["Node1 Layer"]
         if lower not in order or upper not in order:
@@ -216,7 +258,7 @@ def check_em(level, net_name, rows, shapes, order, kinds, limits, worst):
                 if cut_layer not in limits:
                     fail(f"{level} {net_name}: {cut_layer} has no DC current limit")
                     continue
-                cuts = shapes.cuts(cut_layer, points)
+                cuts = gathered[cut_layer].get(number) or shapes.cuts(cut_layer, points)
                 if cuts is None:
                     unmatched += 1
                     continue
