@@ -12,7 +12,7 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_SLICE_VIEWS := $(addprefix $(TOP_ROOT)/build/slice/abstract/,tse_slice.lef \
   tse_slice_slow.lib tse_slice_typ.lib tse_slice_fast.lib)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco2 top-eco2-route top-place-report top-picture top-picture-units \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco2 top-eco2-route top-eco3 top-eco3-route top-place-report top-picture top-picture-units \
   top-slice-views top-clean-layout top-clean
 
 # SRAM views with a usable output load limit (see config.mk)
@@ -103,6 +103,23 @@ top-eco2-route:
 	  TOP_ECO_SPEF_DIR=$(TOP_ECO2_SIGNOFF)/parasitics TOP_ECO_ROUND=2 \
 	  TOP_ECO_REROUTE_NETS="$(TOP_ECO_REROUTE_NETS)" RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
+# Third ECO round, on the second round's database and sign-off's extraction
+# of it, with the second round's steps.
+TOP_ECO3_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/eco3
+TOP_ECO3_SIGNOFF := $(TOP_WORK)/eco3-signoff
+top-eco3: top-eco2
+	$(call top_eco_spef,eco2,$(TOP_ECO3_SIGNOFF))
+	$(MAKE) --no-print-directory top-eco3-route
+
+top-eco3-route:
+	mkdir -p $(TOP_ECO3_RESULTS)
+	cp $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_0_routed.odb
+	cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO3_RESULTS)/6_0_routed.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
+	  TOP_ECO_SPEF_DIR=$(TOP_ECO3_SIGNOFF)/parasitics TOP_ECO_ROUND=3 \
+	  TOP_ECO_REROUTE_NETS="$(TOP_ECO_REROUTE_NETS)" RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
 
 # Slow-corner timing and a picture of the placed top
 top-place-report: top-place
