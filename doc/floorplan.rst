@@ -465,12 +465,13 @@ electromigration figure rests on the power of its own level over it. The
 slice then takes 25.66 mW at the typical corner (14.69 mW over the whole
 run), and its grid drops 1.32 mV on VDD and 1.44 mV on VSS at 1.25 times
 that (``make grid-margin-slice``). The top's figure counts each slice with
-the power of the slice's own sign-off run. The rebuilt top's second ECO
-round takes 160.44 mW over the window, and both levels together drop 0.892%
-on VDD and 0.853% on VSS at 1.25 times. The top's TopVia1 arrays beside the
-taps then carry 86.4% (VSS) and 75.3% (VDD) of their DC limit, over the aim
-of 70%, so they must be widened (the grid step of ``make handoff`` on the
-two ``--release`` runs named in the release note).
+the power of the slice's own sign-off run. The top rebuilt with wider
+supply underpasses (build/top9a, runs/12) takes 160.42 mW over the window in
+its sign-off, and both levels together drop 0.672% on VDD and 0.640% on VSS
+at 1.25 times (``make grid-margin`` on the two sign-off runs named in the
+release note). The worst electromigration figures there are TopMetal1 at
+50.0% and Metal5 at 47.9% of the LEF DC limit, and TopVia1 at 15.7% a cut,
+against the aim of 70%.
 
 The first power estimate is about 120 mW at the typical corner, which is
 100 mA on each rail at 1.2 V. It splits as follows (estimate):

@@ -8,12 +8,10 @@ the hardened slice ``tse_slice``, at 133.33 MHz on ``clk_core`` and 50 MHz on
 Integration notes. This note records which databases and sign-off runs the
 release was built from and what they reported.
 
-Release 1.0 is not signed off at the top. The top's sign-off passes 28
-checks and misses one setup path by 0.044 ns at the slow corner, so the
-release bar (``signoff run --release``) cannot pass there. The slice is
-signed off and passes its release bar. ``make signoff`` has not run in one
-piece; both levels were built and signed off stage by stage with the
-committed flow.
+Release 1.0 is signed off at both levels. ``signoff run`` gives SIGNOFF
+PASS at ``tse_slice`` and at ``tse_top``, and the project's own checks pass.
+The release bar (``signoff run --release``) passes at both levels. ``make signoff`` has not run in one piece; both levels
+were built and signed off stage by stage with the committed flow.
 
 Identification
 --------------
@@ -24,27 +22,30 @@ Identification
    * - item
      - value
    * - repository commit of the flow and constraints
-     - dc8199e (the top's second ECO round and its sign-off)
+     - bd94836 for the top's layout and ECO rounds (build/top9a, runs/12);
+       ed08d9a for its sign-off
    * - top database
-     - ``build/top8/results/ihp-sg13g2/tse_top/eco2/6_final.odb`` (sha256
-       62453eef040e4e39...)
+     - ``build/top9a/results/ihp-sg13g2/tse_top/eco2/6_final.odb`` (sha256
+       c3b368cb506a9221...)
    * - slice database
      - ``build/slice/results/ihp-sg13g2/tse_slice/eco2/6_final.odb`` (sha256
        7e983f8571d90294...)
    * - top sign-off run
-     - ``signoff run signoff/tse_top.toml -j 10 --record``, SIGNOFF FAIL
-       (slack, and levels while the slice's own run was in progress)
-   * - slice sign-off run
-     - ``signoff run signoff/tse_slice.toml --release -j 4 --out
+     - ``signoff run signoff/tse_top.toml -D variant=eco2 -j 12 --record``,
+       SIGNOFF PASS, 30 checks (``build/signoff/tse_top``,
+       runs/12-top-signoff.txt)
+   * - top release run
+     - ``signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8
+       --out build/release/tse_top``: SIGNOFF PASS, 31 checks, release bar passed
+   * - slice sign-off runs
+     - ``signoff run signoff/tse_slice.toml -j 4`` (``build/signoff/tse_slice``,
+       SIGNOFF PASS, 30 checks) and ``--release -j 4 --out
        build/release/tse_slice``, SIGNOFF PASS, release bar passed
 
-The hand-off is built with ``make handoff`` and the variables of these runs
-(``HANDOFF_TOP_SIGNOFF``, ``HANDOFF_SLICE_SIGNOFF``, and ``HANDOFF_VERDICTS``
-widened to accept the top's verdict). Run on the top's full sign-off folder,
-it wrote a manifest that found all 15 inputs as sign-off read them. Run again
-on the two ``--release`` folders, whose power counts the slices correctly,
-it stopped at its grid step on the tap vias' electromigration, so that run
-wrote no manifest.
+The hand-off is built with ``make handoff`` from ``build/signoff/tse_top``
+and ``build/signoff/tse_slice`` with ``HANDOFF_VERDICTS`` at its default,
+PASS: the GDS readback (four slices and three SRAM kinds placed), the
+grid margin, pin and chain steps passed and the manifest lists 72 files.
 
 Sign-off
 --------
@@ -57,31 +58,34 @@ Sign-off
      - ``tse_top``
    * - verdict
      - PASS (release bar passed)
-     - FAIL: the setup path, and the power record (below)
+     - PASS (release bar passed)
    * - setup slack, ``func``, slow corner
      - +0.290 ns
-     - -0.044 ns, 1 of 17,292 endpoints
+     - +0.194 ns
    * - hold slack, ``func``, fast corner
      - +0.055 ns
-     - +0.047 ns
+     - +0.048 ns
    * - setup and hold slack, ``shift``
      - +32.79 ns and +0.055 ns
-     - +20.30 ns and +0.047 ns
+     - +20.33 ns and +0.048 ns
    * - DRC violations
      - 0, main and extra rules
      - 0, main rules
    * - power over the peak-workload search
      - 25.66 mW
-     - 160.44 mW, each slice at 25.66 mW (release run)
+     - 160.42 mW, each slice at 25.66 mW
    * - static IR drop
      - 0.10 %
-     - 0.63 % (7.51 mV, release run)
+     - 0.45 % (5.39 mV)
    * - die
      - 1,705.92 x 771.12 um
      - 3,476.16 x 2,256.66 um
 
 Project checks
 --------------
+
+All from ``make signoff-own`` on the two sign-off runs above (commit
+89e6aca, log kept as ``build/runlogs/signoff_own_top9a.keep``).
 
 .. list-table::
    :header-rows: 1
@@ -93,46 +97,37 @@ Project checks
    * - floorplan checks
      - slice and top pass, and each fails on its spoiled copy
    * - scan chains and shift
-     - 50 chains, own chains 446 to 459 flops (2.8 %), every chain returns
-       its pattern in the whole-chip shift simulation
+     - 50 chains, own chains 446 to 459 flops (2.8 %), all chains 5.9 %;
+       every chain returns its pattern in the slice's and the whole chip's
+       shift simulation
    * - flat timing across the hierarchy
-     - setup -0.044 ns at the slow corner (the path above); flat hold
-       +0.052 ns ``clk_core`` and +0.060 ns ``pclk`` at the fast corner
+     - setup +0.194 ns ``clk_core`` and +0.326 ns ``pclk`` at the slow
+       corner; hold +0.052 ns ``clk_core`` and +0.061 ns ``pclk`` at the
+       fast corner
    * - clock tree
-     - ``clk_core`` skew 0.650 ns slow, 61 ``clk_core`` and 592 ``pclk``
-       registers over 150 um from their driver (aims 0.35 ns and none)
-   * - GDS readback of the top, and its failing copies
-     - PASS with the four slices and three SRAM kinds placed; ``make
-       handoff-readback-bad`` fails both spoiled copies
+     - ``clk_core`` skew 0.651 ns slow over the top's flops, ``pclk``
+       0.472 ns; 61 ``clk_core`` and 592 ``pclk`` registers over 150 um from
+       their driver (aims 0.35 ns and none: missed, reported)
    * - grid margin at 1.25 times the peak-search power, both levels
-     - fails: IR VDD 0.892 %, VSS 0.853 % (budget 2 %), but the top's TopVia1
-       arrays beside the taps carry 86.4 % (VSS) and 75.3 % (VDD) of their
-       limit against an aim of 70 % (runs/11-grid-margin.txt)
+     - IR VDD 0.672 %, VSS 0.640 % (budget 2 %); worst electromigration
+       TopMetal1 50.0 %, Metal5 47.9 %, TopVia1 15.7 % of the LEF DC limit
+       (aim 70 %)
 
 Open items at release
 ---------------------
 
-- The setup path ``u_l1_scan.entry_q[58]`` to ``possible_q[0]`` misses by
-  0.044 ns at the slow corner, 1.08 V and 125 C. At the typical corner it has
-  +1.5 ns. A chip run at the slow corner must lower ``clk_core`` by about
-  0.6 % (7.544 ns) until the block is closed.
-- The top's ``--release`` run (``build/release/tse_top``) failed its
-  ``record`` check as well: ``runs/signoff.csv`` held 116.56 mW for the
-  top, from the full run in which the slices counted at their whole-run
-  14.69 mW while the slice's own sign-off was being redone. The release run
-  counted them at 25.66 mW and read 160.44 mW. The power and IR records were
-  renewed from that database (``--only power,ir --record``).
-- Electromigration at the top's TopVia1 arrays beside the supply taps is
-  over the 70 % aim (86.4 % on VSS). The arrays must be widened in a new
-  layout of the top.
-- The clock tree misses its skew and reach aims. Sign-off's timing includes
-  the tree as built, so the figures above already carry it.
+- ``make signoff`` in one piece from a clean checkout has not run.
+- The clock tree misses its skew and reach aims (above). Sign-off's timing
+  and clock-slew checks include the tree as built and pass.
+- The grid-margin check's reading of the solver's via currents changed in
+  this release (runs/12): a resistor's current is shared by the cuts it
+  gathers. Read as before, build/top8's tap vias stood at 86.4 %, and the
+  widened underpasses would read 141.5 %; both are the old reading's, not
+  the grid's.
 - The top's DRC ran the kit's main rules only, as sign-off does at a release
   over 10,000 cells.
 - Mutant survivors of both levels are listed in their sign-off reports and
   in the run records.
-- ``make signoff`` in one piece, and the top's hand-off from a signed-off
-  database, have not been run.
 
 Changes
 -------

@@ -261,7 +261,7 @@ handoff-readback-bad`` failed the readback on the emptied and the
 abstract-only slice copies as it must. The grid step's excerpt is
 ``runs/11-grid-margin.txt``, and the top's drop maps from that first
 hand-off are ``runs/tse_top_VDD_drop.png`` and ``runs/tse_top_VSS_drop.png``
-(their shape holds; their scale is that of 116.56 mW).
+(their shape holds; their scale is that of 116.56 mW; both files now hold the maps of runs/12).
 
 Flat timing on the same extraction gave, in ns::
 

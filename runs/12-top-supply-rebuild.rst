@@ -105,6 +105,7 @@ Two ways were run from the same floorplan and stopped:
    buffering pin _32819_/X: wire step options empty`` on the APB reset net,
    whose loads lay in all 32 boxes; with that net held from the resizer it
    stopped again on a port buffer's net into the boxes (``input5256/X``).
+   That version of ``flow/top/regions.tcl`` was not committed.
 2. Each word's gate and registers drawn to 0.1 of their distance from the
    word's centroid after global placement (``TOP_TABLE_CLUSTER``, build/top9).
    Placement and the tree passed (post-tree setup +0.017 ns, 55 hold
@@ -166,3 +167,29 @@ stopped (+0.100 ns), yet sign-off read +0.194 ns on its database where it
 read -0.044 ns on build/top8's: the difference lies in the reroute of the
 round's nets, not in the margin, which the repair did not reach. The
 pending row for the setup path was removed (commit after bd94836).
+
+Sign-off and release
+--------------------
+
+- ``signoff run signoff/tse_top.toml -D variant=eco2 -j 12 --record``
+  (commit ed08d9a): SIGNOFF PASS, 30 checks, setup +0.194 ns slow, hold
+  +0.048 ns fast, power 160.42 mW with each slice at 25.66 mW, IR 0.45 %
+  (excerpt in ``runs/12-top-signoff.txt``).
+- ``signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8 --out
+  build/release/tse_top`` (commit 89e6aca): SIGNOFF PASS, 31 checks,
+  release bar passed, ``record`` within 2 %.
+- ``make signoff-own`` (commit 89e6aca) passed every step: four-state reset,
+  floorplan checks, scan chains (all 50 chains 446 to 474 flops, 5.9 %) and
+  the shift simulations, clock-tree figures, flat timing (setup +0.194 ns
+  ``clk_core`` and +0.326 ns ``pclk`` slow, hold +0.052 and +0.061 ns fast)
+  and the grid margin (``runs/12-grid-margin.txt``: IR 0.672 % VDD and
+  0.640 % VSS at 1.25 times, worst electromigration TopMetal1 50.0 %).
+- ``make handoff`` on those two sign-off runs passed its GDS readback,
+  grid, pin and chain steps and wrote its manifest. Its drop maps are
+  ``runs/tse_top_VDD_drop.png`` and ``runs/tse_top_VSS_drop.png``.
+
+Clock tree on the closing database (``make clock-tree``, slow corner):
+``clk_core`` flops 2.793 to 3.444 ns (skew 0.651 ns), ``pclk`` 0.472 ns,
+slice clock pins 1.161 to 1.653 ns, 592 ``pclk`` and 61 ``clk_core``
+registers over 150 um from their driver: as on build/top8, since the
+placement is the same.

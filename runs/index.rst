@@ -270,3 +270,53 @@ where the run stopped before global or detailed routing.
      - DRC, LVS and antenna pass
      - 999,217 um2
      - 11-top-closure.rst
+   * - top9, a placement region per APB table word (a version of flow/top/regions.tcl that was not committed)
+     - tse_top
+     - 3_3 global placement, stopped twice: RSZ-2008 on the APB reset net, then on a port buffer's net
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12-top-supply-rebuild.rst
+   * - top9, table words drawn to 0.1 of their spread (TOP_TABLE_CLUSTER)
+     - tse_top
+     - 5_1 global route, stopped: overflow after 30 extra iterations, NDRs stripped
+     - +0.017 ns (after the tree)
+     - -
+     - -
+     - overflow
+     - -
+     - -
+     - 12-top-supply-rebuild.rst
+   * - top9a, widened supply underpasses (commits 3895cd6, bd94836)
+     - tse_top
+     - 6_final, sign-off slack only
+     - -1.126 ns (sign-off), 14 endpoints
+     - -4.271 ns
+     - -0.015 ns
+     - 0
+     - -
+     - -
+     - 12-top-supply-rebuild.rst
+   * - top9a, first ECO round
+     - tse_top
+     - eco 6_final, sign-off slack only
+     - +0.077 ns (sign-off)
+     - 0
+     - +0.044 ns
+     - 0
+     - -
+     - -
+     - 12-top-supply-rebuild.rst
+   * - top9a, second ECO round (sign-off commit ed08d9a)
+     - tse_top
+     - eco2 6_final, full sign-off: SIGNOFF PASS, 30 checks
+     - +0.194 ns (sign-off)
+     - 0
+     - +0.048 ns
+     - 0
+     - DRC, LVS and antenna pass
+     - 999,410 um2
+     - 12-top-supply-rebuild.rst
