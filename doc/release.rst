@@ -45,7 +45,9 @@ Identification
 The hand-off is built with ``make handoff`` from ``build/signoff/tse_top``
 and ``build/signoff/tse_slice`` with ``HANDOFF_VERDICTS`` at its default,
 PASS: the GDS readback (four slices and three SRAM kinds placed), the
-grid margin, pin and chain steps passed and the manifest lists 72 files.
+grid margin, pin and chain steps passed, and at commit 3a1ab15, with a clean
+work tree, the manifest lists 72 files and finds all 15 inputs as sign-off
+read them.
 
 Sign-off
 --------
