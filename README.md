@@ -87,7 +87,7 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make slice-place`, `make slice-abstract` | the slice to placement, and its LEF and Liberty views |
 | `make slice-finish`, `make slice-eco`, `make slice-eco2` | the slice to GDS, then two ECO rounds on the routed database, the second on sign-off's extraction of the first |
-| `make top-place`, `make top-finish`, `make top-eco`, `make top-eco2` | the top on the slice views, to placement or to GDS, then two ECO rounds, each on sign-off's extraction of the database before it |
+| `make top-place`, `make top-finish`, `make top-eco`, `make top-eco2` | the top on the slice views, to placement or to GDS, then two ECO rounds, each on sign-off's extraction of the database before it (`make top-eco3` adds a third; the release needed two) |
 | `make scan-chains-slice`, `scan-chains-top`, `scan-shift-slice`, `scan-shift-top` | chain trace and balance, and the shift simulation |
 | `make clock-tree`, `make flat-timing`, `make grid-margin` | skew and insertion, flat timing, IR at 1.25 x and electromigration |
 | `make signoff` | rebuilds both levels from a clean tree to GDS, runs `signoff` at both levels and the checks above, and stops at the first failure (hours) |
@@ -100,9 +100,9 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 The test command is `make ci`. It runs the bench, coverage and mutants at
 both levels through `signoff`, the slice flow to placement, the floorplan check and its
 failing case, the top synthesis, and `signoff run --early` on both levels.
-In a fresh clone with an empty HOME at commit 07eadce it passed 7 of 7
-steps in 15 minutes on a loaded machine (coverage is part of it since RTL
-freeze).
+`.ci/run` in a fresh clone with an empty HOME at commit 42dbe1f passed 7 of
+7 steps in 17 minutes (coverage is part of it since RTL freeze); that clone
+had no locked limits beside it, so its `lock` check was not applicable.
 
 ## Open items
 
