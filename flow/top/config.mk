@@ -89,6 +89,17 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# Clock gates whose registers spread over several regions are cloned, one
+# gate per region of TOP_GATE_REGION um (gate_clones.tcl); 0 leaves them.
+export TOP_GATE_REGION ?= 0
+# The registers on each clock port's net are split into regions of
+# TOP_ROOT_REGION um along the spine, one buffer each (gate_clones.tcl).
+export TOP_ROOT_REGION ?= 0
+# Rounds of delay buffers ahead of the early subtree roots (clock_balance.tcl),
+# one buffer per TOP_CLOCK_BALANCE_STEP ns of shortfall; 0 leaves the tree.
+export TOP_CLOCK_BALANCE ?= 0
+export TOP_CLOCK_BALANCE_STEP ?= 0.1
+export PRE_CTS_TCL = $(TOP_FLOW)/gate_clones.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING

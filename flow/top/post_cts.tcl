@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 repair_timing_helper
 detailed_placement
