@@ -320,3 +320,23 @@ where the run stopped before global or detailed routing.
      - DRC, LVS and antenna pass
      - 999,410 um2
      - 12-top-supply-rebuild.rst
+   * - clock tree trials on top9a's placement, nine variants (commit 6740422)
+     - tse_top
+     - 4_cts each, stopped there by design
+     - -2.112 to -9.552 ns
+     - -56.3 to -2,502.7 ns
+     - -2.929 to -4.478 ns
+     - -
+     - -
+     - -
+     - 13-clock-tree.rst
+   * - top10, a clock gate for each 150 um of the spine (TOP_GATE_REGION=150)
+     - tse_top
+     - 5_1 global route, stopped: repair after it not converging, 12 NDRs stripped
+     - -2.241 ns (after the tree)
+     - -104.9 ns
+     - -3.406 ns
+     - 0
+     - -
+     - -
+     - 13-clock-tree.rst
