@@ -7,19 +7,24 @@ SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/tse_slice/$(SLICE_VARIANT)
 SLICE_REPORTS = $(SLICE_WORK)/reports/ihp-sg13g2/tse_slice/$(SLICE_VARIANT)
 SLICE_PLACED_ODB = $(SLICE_RESULTS)/3_place.odb
 
-SLICE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's Makefile leaves some results (a step's .sdc) as side files of
+# the step that writes its .odb, so under make -j it stopped with "No rule
+# to make target 2_1_floorplan.sdc" (make signoff, which builds the top
+# beside the slice's sign-off). It runs one job at a time; NUM_CORES sets
+# its threads.
+SLICE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TSE_ROOT)/flow/slice/config.mk TSE_ROOT=$(TSE_ROOT) \
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(SLICE_VARIANT) NUM_CORES=$(SLICE_CORES)
 
 # ECO stage on the routed database, in a flow variant of its own
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/tse_slice/eco
-SLICE_ECO_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+SLICE_ECO_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TSE_ROOT)/flow/slice/config.mk TSE_ROOT=$(TSE_ROOT) \
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco NUM_CORES=$(SLICE_CORES)
 
 # Second ECO round, on sign-off's extraction of the first round's database
 SLICE_ECO2_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/tse_slice/eco2
-SLICE_ECO2_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+SLICE_ECO2_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TSE_ROOT)/flow/slice/config.mk TSE_ROOT=$(TSE_ROOT) \
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco2 NUM_CORES=$(SLICE_CORES)
 SLICE_ECO_SIGNOFF = $(SLICE_WORK)/eco-signoff

@@ -7,7 +7,12 @@ TOP_CORES ?= 8
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/base
 TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
-TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's Makefile leaves some results (a step's .sdc) as side files of
+# the step that writes its .odb, so under make -j it stopped with "No rule
+# to make target 2_1_floorplan.sdc" (make signoff, which builds the top
+# beside the slice's sign-off). It runs one job at a time; NUM_CORES sets
+# its threads.
+TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 TOP_SLICE_VIEWS := $(addprefix $(TOP_ROOT)/build/slice/abstract/,tse_slice.lef \
   tse_slice_slow.lib tse_slice_typ.lib tse_slice_fast.lib)

@@ -73,6 +73,20 @@ after its repair. Runs at commit 6740422 with the options named.
      - same tree
      -
      -
+   * - ``CTS_CLUSTER_SIZE`` 4 (from 8)
+     - 0.521 ns
+     - 0.283 ns
+     - 605 / 67
+     - -2.072 / -60.9 ns
+     - -3.041 ns
+     - 6,368,400 um2
+   * - ``CTS_CLUSTER_SIZE`` 2
+     - 0.576 ns
+     - 0.277 ns
+     - 602 / 63
+     - -2.072 / -61.7 ns
+     - -3.036 ns
+     - 6,429,060 um2
    * - gate clones, 150 um (``TOP_GATE_REGION=150``)
      - 0.505 ns
      - 0.359 ns
@@ -127,6 +141,10 @@ What the runs show:
 
 - ``-balance_levels`` is obsolete in this tool version (CTS-0132) and left
   the tree unchanged; ``-clustering_unbalance_ratio`` left it unchanged too.
+- Smaller clusters (``CTS_CLUSTER_SIZE`` 4 or 2) deepen the tree by a level
+  but do not move its stop: the log still reads "Stop criterion found. Max
+  number of sinks is 8", so the leaf regions keep their shape and the
+  figures barely move.
 - A clock gate for each 150 um square of the spine (``flow/top/gate_clones.tcl``)
   meets the reach aim: the clone stands at the centre of its registers'
   bounding box, so none lies over 150 um from it before legalization. It

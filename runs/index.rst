@@ -320,7 +320,7 @@ where the run stopped before global or detailed routing.
      - DRC, LVS and antenna pass
      - 999,410 um2
      - 12-top-supply-rebuild.rst
-   * - clock tree trials on top9a's placement, nine variants (commit 6740422)
+   * - clock tree trials on top9a's placement, eleven variants (commit 6740422)
      - tse_top
      - 4_cts each, stopped there by design
      - -2.112 to -9.552 ns
