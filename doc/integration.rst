@@ -1028,7 +1028,8 @@ Open items
   views were built from databases made stage by stage with the committed
   flow.
 * The top's clock tree misses its skew and reach aims (0.651 ns of
-  ``clk_core`` skew at the slow corner). The views above carry the tree as
+  ``clk_core`` skew at the slow corner) after three attempts (runs/12,
+  runs/13). The views above carry the tree as
   built, so the insertion figures in Clocks hold for it.
 * The top's DRC runs the kit's main rules only, as sign-off does at a release
   of over 10,000 cells.

@@ -118,9 +118,14 @@ All from ``make signoff-own`` on the two sign-off runs above (commit
 Open items at release
 ---------------------
 
-- ``make signoff`` in one piece from a clean checkout has not run.
-- The clock tree misses its skew and reach aims (above). Sign-off's timing
-  and clock-slew checks include the tree as built and pass.
+- ``make signoff`` in one piece from a clean checkout has not finished: its
+  first run (commit 5d79b67) stopped in the top's floorplan, where the
+  flow's Makefile under ``make -j 2`` asked for a step's side file before the
+  step had run; the flow's sub-makes run one job at a time since commit
+  7b5c505.
+- The clock tree misses its skew and reach aims (above) after three
+  attempts (runs/12, runs/13). Sign-off's timing and clock-slew checks
+  include the tree as built and pass.
 - The grid-margin check's reading of the solver's via currents changed in
   this release (runs/12): a resistor's current is shared by the cuts it
   gathers. Read as before, build/top8's tap vias stood at 86.4 %, and the

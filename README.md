@@ -27,13 +27,18 @@ last setup path. The release bar (`signoff run --release`) passes at both levels
 `make handoff` builds every view from the two sign-off runs, with its GDS
 readback, grid, pin and chain steps passing and its manifest written.
 
-What is not yet done: `make signoff` has not run in one piece from a clean
-checkout. Both levels were built and signed off stage by stage with the
-committed flow, at the thread counts that the Makefile pins, and the top's
-base and first round reproduced build/top8's slack to the picosecond. The
-top's clock tree misses its aims (skew 0.651 ns against 0.35 ns, 592 `pclk`
-and 61 `clk_core` registers over 150 um from their driver); two attempts at
-the APB table's reach were stopped (runs/12). See Open items.
+What is not yet done: `make signoff` has not yet finished in one piece
+from a clean checkout. Its first run (commit 5d79b67) built the slice to its
+second ECO round and its abstract and then stopped in the top's floorplan,
+where the flow's own Makefile, run under the `make -j 2` that builds the top
+beside the slice's sign-off, asked for a side file before the step that
+writes it (`No rule to make target 2_1_floorplan.sdc`); the flow's
+sub-makes now run one job at a time (commit 7b5c505). Both levels were
+built and signed off stage by stage with the committed flow, at the thread
+counts that the Makefile pins. The top's clock tree misses its aims (skew
+0.651 ns against 0.35 ns, 592 `pclk` and 61 `clk_core` registers over
+150 um from their driver) after three attempts (runs/12, runs/13). See
+Open items.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -57,10 +62,10 @@ the APB table's reach were stopped (runs/12). See Open items.
 | scan chains balanced, top | within 10 % | own chains 446 to 459 flops (2.8 %), slice chains 473 to 474, all 50 chains 5.9 % | `make scan-chains-top`, build/top9a second ECO round | met |
 | scan shift simulation | every chain returns its pattern | slice 8 of 8, whole chip 50 of 50 | `make scan-shift-slice scan-shift-top`, build/top9a | met |
 | top floorplan and pin plan | scan ports on the west and east edges, `clk_core` alone with 8 um clear | all items pass | `make top-check-floorplan` on build/top9a | met |
-| clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver | `clk_core` skew 0.651 ns over 5,499 top flops, `pclk` 0.472 ns; 592 `pclk` and 61 `clk_core` registers over 150 um | `make clock-tree` in `make signoff-own`, build/top9a | **missed** (aims; the check reports) |
+| clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver | `clk_core` skew 0.651 ns over 5,499 top flops, `pclk` 0.472 ns; 592 `pclk` and 61 `clk_core` registers over 150 um. A clock gate per 150 um of the spine left 1 and 9 registers over 150 um at the tree stage but stopped in routing (runs/13) | `make clock-tree` in `make signoff-own`, build/top9a; trials at commit 6740422 | **missed** after three attempts (aims; the check reports) |
 | channels between slices | at most 40 um | 39.84 um | `make top-check-floorplan` | met |
 | release bar, both levels | `signoff run --release` passes | slice PASS; top PASS, 31 checks, `record` within 2 % of `runs/signoff.csv` | slice: `--release -j 4 --out build/release/tse_slice` (commit d2c5bb0); top: `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8 --out build/release/tse_top`, commit 89e6aca | met |
-| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | not run in one piece; its stages ran one by one (above) | - | open |
+| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (flow sub-make under `make -j`, fixed in commit 7b5c505); its stages ran one by one (above) | fresh clone at commit 5d79b67, `build/` an empty link under /var/cache | open |
 
 ## RTL freeze
 
@@ -106,22 +111,36 @@ had no locked limits beside it, so its `lock` check was not applicable.
 
 ## Open items
 
-- `make signoff` has not run in one piece from a clean checkout. Its parts
-  ran stage by stage: the slice's layout and sign-off at the current RTL,
-  the top rebuilt in build/top9a (runs/12), its two ECO rounds, the top's
-  sign-off and `make signoff-own`. A whole run takes about five hours (slice
-  to GDS and two ECO rounds 1 h 45 min, top to GDS 1 h 30 min, two top ECO
-  rounds 1 h 10 min, top sign-off 25 min, own checks 20 min), so it must
-  start at the beginning of a session, on a fresh clone with `build/` an
-  empty link under /var/cache.
-- The clock tree misses its aims: `clk_core` has 0.651 ns of skew over its
-  5,499 top flops at the slow corner and the four slice clock pins spread
-  from 1.161 to 1.653 ns; 592 `pclk` and 61 `clk_core` registers lie over
-  150 um from their driver. The APB table's 32 words hang from one clock
-  gate each with their registers spread along the spine. A placement region
-  per word stopped global placement (RSZ-2008), and drawing each word to 0.1
-  of its spread left global routing in overflow (runs/12). Sign-off's timing
-  and its clock-slew check include the tree as built, and both pass.
+- `make signoff` has not finished in one piece from a clean checkout. Its
+  first run, on a fresh clone at commit 5d79b67, built the slice through its
+  second ECO round (1 h 25 min) and its abstract, then stopped in the top's
+  floorplan: the `make -j 2` that builds the top beside the slice's
+  sign-off reached the flow's own Makefile, which then asked for
+  `2_1_floorplan.sdc` before the step that writes it as a side file had
+  run. The flow's sub-makes run one job at a time since commit 7b5c505. Its
+  parts ran stage by stage before: the slice's layout and sign-off at the
+  current RTL, the top rebuilt in build/top9a (runs/12), its two ECO rounds,
+  the top's sign-off and `make signoff-own`. A whole run takes about five
+  hours, so it must start at the beginning of a session, on a fresh clone
+  with `build/` an empty link under /var/cache.
+- The clock tree misses its aims after three attempts: `clk_core` has
+  0.651 ns of skew over its 5,499 top flops at the slow corner and the four
+  slice clock pins spread from 1.161 to 1.653 ns; 592 `pclk` and 61
+  `clk_core` registers lie over 150 um from their driver. The far registers
+  hang from gates with few registers spread along the spine (the APB
+  table's 32 words, the term registers, the ten mask gates). A placement
+  region per word stopped global placement (RSZ-2008), drawing each word to
+  0.1 of its spread left global routing in overflow (runs/12), and a clone
+  of each gate for every 150 um of the spine met the reach aim at the tree
+  stage (1 and 9 registers over 150 um) but nearly doubled the clock nets,
+  so routing dropped 12 clock rules and its repair stalled (build/top10,
+  runs/13). The skew comes from the tool's tree over the port's own
+  registers: its H pattern on the 3,400 by 570 um spine ends in 425 by 71 um
+  leaf regions whose leaf buffers lie up to 950 um from their branch; no
+  trial (port regions, delay balancing, cluster sizes) brought `clk_core`
+  under 0.5 ns at the tree stage. The options stay at 0 in
+  `flow/top/config.mk`. Sign-off's timing and its clock-slew check include
+  the tree as built, and both pass.
 - The second ECO round's setup repair stops near +0.1 ns of its own
   estimate whatever its margin (+0.097 ns against the 0.2 ns asked for);
   sign-off then read +0.194 ns on build/top9a and -0.044 ns on build/top8
