@@ -65,7 +65,7 @@ Open items.
 | clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver | `clk_core` skew 0.651 ns over 5,499 top flops, `pclk` 0.472 ns; 592 `pclk` and 61 `clk_core` registers over 150 um. A clock gate per 150 um of the spine left 1 and 9 registers over 150 um at the tree stage but stopped in routing (runs/13) | `make clock-tree` in `make signoff-own`, build/top9a; trials at commit 6740422 | **missed** after three attempts (aims; the check reports) |
 | channels between slices | at most 40 um | 39.84 um | `make top-check-floorplan` | met |
 | release bar, both levels | `signoff run --release` passes | slice PASS; top PASS, 31 checks, `record` within 2 % of `runs/signoff.csv` | slice: `--release -j 4 --out build/release/tse_slice` (commit d2c5bb0); top: `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8 --out build/release/tse_top`, commit 89e6aca | met |
-| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (flow sub-make under `make -j`, fixed in commit 7b5c505); its stages ran one by one (above) | fresh clone at commit 5d79b67, `build/` an empty link under /var/cache | open |
+| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (flow sub-make under `make -j`, fixed in commit 7b5c505). Second run: slice SIGNOFF PASS, 30 checks (setup +0.151 ns slow, hold +0.056 ns fast, 25.67 mW); top base -0.833 ns, first ECO round +0.055 ns setup and +0.033 ns hold in sign-off's slack run; the second round, the top's sign-off and the own checks were still running at this commit | fresh clones at commits 5d79b67 and 7b5c505, `build/` an empty link under /var/cache | open |
 
 ## RTL freeze
 
@@ -117,7 +117,14 @@ had no locked limits beside it, so its `lock` check was not applicable.
   floorplan: the `make -j 2` that builds the top beside the slice's
   sign-off reached the flow's own Makefile, which then asked for
   `2_1_floorplan.sdc` before the step that writes it as a side file had
-  run. The flow's sub-makes run one job at a time since commit 7b5c505. Its
+  run. The flow's sub-makes run one job at a time since commit 7b5c505. A
+  second run on a fresh clone at that commit signed the slice off (SIGNOFF
+  PASS, 30 checks) and took the top through its first ECO round (sign-off
+  slack +0.055 ns setup, +0.033 ns hold); it was still running at this
+  commit. Its slice is not the layout of build/slice: its abstract LEF is
+  the same file, but its GDS and Liberty views differ and its setup slack is
+  +0.151 ns against +0.290 ns, so its top's base read -0.833 ns where
+  build/top9a's read -1.126 ns. Its
   parts ran stage by stage before: the slice's layout and sign-off at the
   current RTL, the top rebuilt in build/top9a (runs/12), its two ECO rounds,
   the top's sign-off and `make signoff-own`. A whole run takes about five
