@@ -340,3 +340,23 @@ where the run stopped before global or detailed routing.
      - -
      - -
      - 13-clock-tree.rst
+   * - make signoff, first run (commit 5d79b67, fresh clone)
+     - both
+     - slice abstract; top stopped in 2_1 floorplan (make -j race)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14-make-signoff.rst
+   * - make signoff, second run (commit 7b5c505, fresh clone)
+     - both
+     - slice SIGNOFF PASS; top eco2, sign-off ``electrical`` FAIL (fanout 16 at a clock root)
+     - +0.151 ns slice; top base -0.833 ns, round 1 +0.055 ns (sign-off)
+     - 0 after round 1
+     - +0.056 ns slice; top round 1 +0.033 ns
+     - 0
+     - slice DRC, LVS pass
+     - -
+     - 14-make-signoff.rst

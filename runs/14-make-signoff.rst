@@ -1,0 +1,80 @@
+make signoff in one piece (issue 10, finding 6)
+===============================================
+
+Both runs were made on a fresh clone of the repository at ``/work/fresh``
+with ``build/`` an empty link to ``/var/cache/tse-fresh``, by
+``make signoff`` alone (it empties ``build/`` first). Times are UTC on
+2026-12-25.
+
+First run: commit 5d79b67
+-------------------------
+
+Started 09:41. The slice ran to its second ECO round and its abstract, and
+``make -j 2 signoff-slice top-build`` began. The top's floorplan then
+stopped::
+
+    make --no-print-directory top-eco2
+    make[3]: *** No rule to make target '/work/fresh/build/top/results/ihp-sg13g2/tse_top/base/2_1_floorplan.sdc', needed by '/work/fresh/build/top/results/ihp-sg13g2/tse_top/base/2_floorplan.sdc'.  Stop.
+    make[2]: *** [flow/top.mk:64: top-finish] Error 2
+    make[1]: *** [Makefile:61: top-build] Error 2
+
+Cause: the ``-j 2`` reached the flow's own Makefile through the jobserver.
+That Makefile writes ``2_1_floorplan.sdc`` as a side file of the step that
+writes ``2_1_floorplan.odb``, so under ``-j`` it looked for the ``.sdc``
+before the step had run. Stage by stage, without ``-j``, the step always ran
+first. Fix (commit 7b5c505): every call of the flow's Makefile runs with
+``-j1`` (``flow/slice.mk``, ``flow/top.mk``); the log now shows ``-j1 forced
+in submake: resetting jobserver mode``. The run was stopped at 11:24 during
+the slice's sign-off.
+
+Second run: commit 7b5c505
+--------------------------
+
+Started 11:24:37.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - slice to GDS, two ECO rounds, abstract
+     - done by 12:50; the abstract LEF is the same file as build/slice's
+       (sha256 6894b60b...), its GDS and Liberty views are not
+   * - slice sign-off (``signoff run signoff/tse_slice.toml -j 4``)
+     - SIGNOFF PASS, 30 checks: setup +0.151 ns slow, hold +0.056 ns fast,
+       25.67 mW, die 1,315,500 um2 (goal met), DRC 3 of 3 in 3,988 s
+   * - top to GDS
+     - sign-off's slack run on the base: setup -0.833 ns slow, 17 of 17,291
+       endpoints, worst ``u_l1_scan.entry_q[31]`` to
+       ``u_l1_scan.possible_q[6]``; hold -0.029 ns fast at
+       ``u_sb_lo.u_macro/A_ADDR[3]`` (build/top9a: -1.126 ns and -0.015 ns)
+   * - top ECO round 1
+     - sign-off's slack run: setup +0.055 ns, hold +0.033 ns
+   * - top ECO round 2, then the top's sign-off
+     - ``electrical`` FAIL, 13 of 19 (below); ``slack`` 39 of 39 and every
+       other check read by 15:27 passed: lock, design, size, bench,
+       structure, placement, antenna, grid, crossings, coverage, equiv,
+       parasitics, corners, macros, gatesim, power, exceptions, clocks,
+       constrained, sdc, routing, ir, rtl, mutants
+
+The failing items, one for each mode and corner::
+
+    FAIL  electrical   13 of 19 items passed, 264 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_search_ctrl.bitmap_clk/X 16 (at most 8)
+
+Cause read from the tree (``4_1_cts.log`` of the run): the 128 registers of
+``u_search_ctrl.bitmap_clk`` lie in 89 by 192 um. The H pattern's segments
+at levels 1 to 3 are 1 or 2 units of 18.9 um, under the 100 um between
+buffers (``CTS_BUF_DISTANCE``), so those levels got no buffer, and the root
+buffer ``clkbuf_0_u_search_ctrl.bitmap_clk`` drives the 16 level-4 buffers
+itself. In build/top9a the same registers were spread wider and the root
+drove four level-2 buffers. The fanout limit of 8 binds the leaves
+(``CTS_CLUSTER_SIZE``), not the tree's inner levels, and the ECO rounds do
+not repair clock nets. The fresh top placed differently from build/top9a
+because its slice's Liberty views differ by picoseconds (for example
+0.30771 against 0.30956 ns on one arc).
+
+``make signoff`` stops at this failure, so the project's own checks did not
+run in this piece. A guard is needed after the tree that splits any clock
+driver with over 8 loads (or a branch-point buffer distance for the tree),
+and then a third run; neither was made in this session.

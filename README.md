@@ -28,12 +28,14 @@ last setup path. The release bar (`signoff run --release`) passes at both levels
 readback, grid, pin and chain steps passing and its manifest written.
 
 What is not yet done: `make signoff` has not yet finished in one piece
-from a clean checkout. Its first run (commit 5d79b67) built the slice to its
+from a clean checkout (runs/14). Its first run (commit 5d79b67) built the slice to its
 second ECO round and its abstract and then stopped in the top's floorplan,
 where the flow's own Makefile, run under the `make -j 2` that builds the top
 beside the slice's sign-off, asked for a side file before the step that
 writes it (`No rule to make target 2_1_floorplan.sdc`); the flow's
-sub-makes now run one job at a time (commit 7b5c505). Both levels were
+sub-makes now run one job at a time (commit 7b5c505). The second run
+signed the slice off and failed the top's `electrical` check on one clock
+buffer's fanout (16 against 8) after both ECO rounds. Both levels were
 built and signed off stage by stage with the committed flow, at the thread
 counts that the Makefile pins. The top's clock tree misses its aims (skew
 0.651 ns against 0.35 ns, 592 `pclk` and 61 `clk_core` registers over
@@ -65,7 +67,7 @@ Open items.
 | clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver | `clk_core` skew 0.651 ns over 5,499 top flops, `pclk` 0.472 ns; 592 `pclk` and 61 `clk_core` registers over 150 um. A clock gate per 150 um of the spine left 1 and 9 registers over 150 um at the tree stage but stopped in routing (runs/13) | `make clock-tree` in `make signoff-own`, build/top9a; trials at commit 6740422 | **missed** after three attempts (aims; the check reports) |
 | channels between slices | at most 40 um | 39.84 um | `make top-check-floorplan` | met |
 | release bar, both levels | `signoff run --release` passes | slice PASS; top PASS, 31 checks, `record` within 2 % of `runs/signoff.csv` | slice: `--release -j 4 --out build/release/tse_slice` (commit d2c5bb0); top: `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8 --out build/release/tse_top`, commit 89e6aca | met |
-| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (flow sub-make under `make -j`, fixed in commit 7b5c505). Second run: slice SIGNOFF PASS, 30 checks (setup +0.151 ns slow, hold +0.056 ns fast, 25.67 mW); top base -0.833 ns, first ECO round +0.055 ns setup and +0.033 ns hold in sign-off's slack run; the second round, the top's sign-off and the own checks were still running at this commit | fresh clones at commits 5d79b67 and 7b5c505, `build/` an empty link under /var/cache | open |
+| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (flow sub-make under `make -j`, fixed in commit 7b5c505). Second run: slice SIGNOFF PASS, 30 checks (setup +0.151 ns slow, hold +0.056 ns fast, 25.67 mW); top `electrical` FAIL: the clock root `clkbuf_0_u_search_ctrl.bitmap_clk` drives 16 buffers (at most 8), `slack` and the other checks read passing; own checks not reached | fresh clones at commits 5d79b67 and 7b5c505, `build/` an empty link under /var/cache; runs/14 | **open** |
 
 ## RTL freeze
 
@@ -119,13 +121,17 @@ had no locked limits beside it, so its `lock` check was not applicable.
   `2_1_floorplan.sdc` before the step that writes it as a side file had
   run. The flow's sub-makes run one job at a time since commit 7b5c505. A
   second run on a fresh clone at that commit signed the slice off (SIGNOFF
-  PASS, 30 checks) and took the top through its first ECO round (sign-off
-  slack +0.055 ns setup, +0.033 ns hold); it was still running at this
-  commit. Its slice is not the layout of build/slice: its abstract LEF is
-  the same file, but its GDS and Liberty views differ and its setup slack is
-  +0.151 ns against +0.290 ns, so its top's base read -0.833 ns where
-  build/top9a's read -1.126 ns. Its
-  parts ran stage by stage before: the slice's layout and sign-off at the
+  PASS, 30 checks) and took the top through both ECO rounds, and the top's
+  sign-off then failed `electrical`: the root buffer of the
+  `u_search_ctrl.bitmap_clk` tree drives 16 buffers against Liberty's
+  fanout limit of 8, because the gate's registers were placed in 89 by
+  192 um and the tree's inner levels, shorter than the 100 um between
+  buffers, got none (runs/14). Its slice is not the layout of build/slice:
+  the abstract LEF is the same file, but its GDS and Liberty views differ
+  (setup +0.151 ns against +0.290 ns), so its top placed differently from
+  build/top9a. A guard after the tree that splits clock drivers over 8
+  loads, and a third run, are next. The
+  run's parts ran stage by stage before: the slice's layout and sign-off at the
   current RTL, the top rebuilt in build/top9a (runs/12), its two ECO rounds,
   the top's sign-off and `make signoff-own`. A whole run takes about five
   hours, so it must start at the beginning of a session, on a fresh clone
