@@ -50,17 +50,29 @@ Started 11:24:37.
        ``u_sb_lo.u_macro/A_ADDR[3]`` (build/top9a: -1.126 ns and -0.015 ns)
    * - top ECO round 1
      - sign-off's slack run: setup +0.055 ns, hold +0.033 ns
-   * - top ECO round 2, then the top's sign-off
-     - ``electrical`` FAIL, 13 of 19 (below); ``slack`` 39 of 39 and every
-       other check read by 15:27 passed: lock, design, size, bench,
-       structure, placement, antenna, grid, crossings, coverage, equiv,
-       parasitics, corners, macros, gatesim, power, exceptions, clocks,
-       constrained, sdc, routing, ir, rtl, mutants
+   * - top ECO round 2, then the top's sign-off (``signoff run
+       signoff/tse_top.toml -D variant=eco2 -j 12``)
+     - SIGNOFF FAIL, 29 passed; failed ``electrical`` and ``record``:
+       setup +0.219 ns slow, hold +0.037 ns fast, 159.52 mW; DRC, LVS,
+       antenna, levels and goals pass
+   * - the whole target
+     - ``make: *** [Makefile:56: signoff] Error 2`` after 247 min; the own
+       checks (``signoff-own``) did not run
 
 The failing items, one for each mode and corner::
 
     FAIL  electrical   13 of 19 items passed, 264 s
             fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_search_ctrl.bitmap_clk/X 16 (at most 8)
+
+``record`` compares the run with ``runs/signoff.csv``, which holds build/top9a's
+figures::
+
+    FAIL  record       20 of 22 items passed, 0 s
+            fail excepted_endpoints: 12506, recorded as 12510 (within 0.02)
+            fail wire_length_um: 5.4134e+06, recorded as 5.7072e+06 (within 1.14e+05)
+
+It fails because this top is another layout (below), not because of a
+fault in it.
 
 Cause read from the tree (``4_1_cts.log`` of the run): the 128 registers of
 ``u_search_ctrl.bitmap_clk`` lie in 89 by 192 um. The H pattern's segments
@@ -75,6 +87,24 @@ because its slice's Liberty views differ by picoseconds (for example
 0.30771 against 0.30956 ns on one arc).
 
 ``make signoff`` stops at this failure, so the project's own checks did not
-run in this piece. A guard is needed after the tree that splits any clock
-driver with over 8 loads (or a branch-point buffer distance for the tree),
-and then a third run; neither was made in this session.
+run in this piece.
+
+Fanout guard
+------------
+
+``flow/top/clock_fanout.tcl`` now runs first in ``post_cts.tcl``: a clock
+buffer with more than ``TOP_CLOCK_FANOUT`` (8) loads gets a level of
+``sg13g2_buf_16`` below it, one for each group of at most 8 loads taken
+along x, at the group's centre. On this run's placement (the clock tree
+step alone, four threads) it printed::
+
+    clock_fanout: clknet_0_u_search_ctrl.bitmap_clk had 16 loads, now 2 buffers
+    clock_fanout: 1 clock nets split
+
+and no clock net of the step's database has over 8 loads. build/top9a's
+tree has none either (its ``4_cts.odb`` and its second round's database
+were read), so the guard leaves that tree as it is. A third one-piece run
+with the guard, which must also renew ``runs/signoff.csv`` for the
+``record`` check if its layout is not build/top9a's, was not made in this
+session. Why the fresh slice is not build/slice's layout was not found:
+both were built by the committed flow at eight threads.

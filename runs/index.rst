@@ -350,12 +350,12 @@ where the run stopped before global or detailed routing.
      - -
      - -
      - 14-make-signoff.rst
-   * - make signoff, second run (commit 7b5c505, fresh clone)
+   * - make signoff, second run (commit 7b5c505, fresh clone, 247 min)
      - both
-     - slice SIGNOFF PASS; top eco2, sign-off ``electrical`` FAIL (fanout 16 at a clock root)
-     - +0.151 ns slice; top base -0.833 ns, round 1 +0.055 ns (sign-off)
+     - slice SIGNOFF PASS; top eco2 SIGNOFF FAIL, 29 passed: ``electrical`` (fanout 16 at a clock root), ``record``
+     - +0.151 ns slice; top +0.219 ns (sign-off)
      - 0 after round 1
-     - +0.056 ns slice; top round 1 +0.033 ns
+     - +0.056 ns slice; top +0.037 ns
      - 0
      - slice DRC, LVS pass
      - -

@@ -91,6 +91,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # Clock gates whose registers spread over several regions are cloned, one
 # gate per region of TOP_GATE_REGION um (gate_clones.tcl); 0 leaves them.
+# Clock buffers over Liberty's fanout limit get a level of buffers below
+# them after the tree (clock_fanout.tcl).
+export TOP_CLOCK_FANOUT ?= 8
 export TOP_GATE_REGION ?= 0
 # The registers on each clock port's net are split into regions of
 # TOP_ROOT_REGION um along the spine, one buffer each (gate_clones.tcl).

@@ -67,7 +67,7 @@ Open items.
 | clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver | `clk_core` skew 0.651 ns over 5,499 top flops, `pclk` 0.472 ns; 592 `pclk` and 61 `clk_core` registers over 150 um. A clock gate per 150 um of the spine left 1 and 9 registers over 150 um at the tree stage but stopped in routing (runs/13) | `make clock-tree` in `make signoff-own`, build/top9a; trials at commit 6740422 | **missed** after three attempts (aims; the check reports) |
 | channels between slices | at most 40 um | 39.84 um | `make top-check-floorplan` | met |
 | release bar, both levels | `signoff run --release` passes | slice PASS; top PASS, 31 checks, `record` within 2 % of `runs/signoff.csv` | slice: `--release -j 4 --out build/release/tse_slice` (commit d2c5bb0); top: `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8 --out build/release/tse_top`, commit 89e6aca | met |
-| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (flow sub-make under `make -j`, fixed in commit 7b5c505). Second run: slice SIGNOFF PASS, 30 checks (setup +0.151 ns slow, hold +0.056 ns fast, 25.67 mW); top `electrical` FAIL: the clock root `clkbuf_0_u_search_ctrl.bitmap_clk` drives 16 buffers (at most 8), `slack` and the other checks read passing; own checks not reached | fresh clones at commits 5d79b67 and 7b5c505, `build/` an empty link under /var/cache; runs/14 | **open** |
+| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (flow sub-make under `make -j`, fixed in commit 7b5c505). Second run, 247 min: slice SIGNOFF PASS, 30 checks (setup +0.151 ns slow, hold +0.056 ns fast, 25.67 mW); top SIGNOFF FAIL, 29 passed (setup +0.219 ns, hold +0.037 ns, 159.52 mW), failed `electrical` (a clock root drives 16 buffers, limit 8) and `record` (another layout than the recorded one); own checks not reached | fresh clones at commits 5d79b67 and 7b5c505, `build/` an empty link under /var/cache; runs/14 | **open** |
 
 ## RTL freeze
 
@@ -122,15 +122,17 @@ had no locked limits beside it, so its `lock` check was not applicable.
   run. The flow's sub-makes run one job at a time since commit 7b5c505. A
   second run on a fresh clone at that commit signed the slice off (SIGNOFF
   PASS, 30 checks) and took the top through both ECO rounds, and the top's
-  sign-off then failed `electrical`: the root buffer of the
+  sign-off then failed `electrical` and `record` (29 checks passed): the root buffer of the
   `u_search_ctrl.bitmap_clk` tree drives 16 buffers against Liberty's
   fanout limit of 8, because the gate's registers were placed in 89 by
   192 um and the tree's inner levels, shorter than the 100 um between
   buffers, got none (runs/14). Its slice is not the layout of build/slice:
   the abstract LEF is the same file, but its GDS and Liberty views differ
   (setup +0.151 ns against +0.290 ns), so its top placed differently from
-  build/top9a. A guard after the tree that splits clock drivers over 8
-  loads, and a third run, are next. The
+  build/top9a and its figures no longer matched `runs/signoff.csv`. A
+  guard after the tree now splits clock buffers over 8 loads (seen to split
+  that root on the run's placement, and idle on build/top9a's tree); a
+  third run with it was not made. The
   run's parts ran stage by stage before: the slice's layout and sign-off at the
   current RTL, the top rebuilt in build/top9a (runs/12), its two ECO rounds,
   the top's sign-off and `make signoff-own`. A whole run takes about five
