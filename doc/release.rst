@@ -123,8 +123,10 @@ Open items at release
   flow's Makefile under ``make -j 2`` asked for a step's side file before the
   step had run; the flow's sub-makes run one job at a time since commit
   7b5c505. The second run signed the slice off and failed the top's
-  ``electrical`` check: a clock root buffer of the rebuilt top drives 16
-  buffers against the fanout limit of 8 (runs/14). The released databases
+  ``electrical`` check, where a clock root buffer of the rebuilt top drives
+  16 buffers against the fanout limit of 8, and its ``record`` check, since
+  that top is another layout than the recorded one (runs/14); a guard for
+  the fanout followed in commit bed46dc. The released databases
   are those of the stage-by-stage build, which pass.
 - The clock tree misses its skew and reach aims (above) after three
   attempts (runs/12, runs/13). Sign-off's timing and clock-slew checks

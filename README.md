@@ -35,7 +35,8 @@ beside the slice's sign-off, asked for a side file before the step that
 writes it (`No rule to make target 2_1_floorplan.sdc`); the flow's
 sub-makes now run one job at a time (commit 7b5c505). The second run
 signed the slice off and failed the top's `electrical` check on one clock
-buffer's fanout (16 against 8) after both ECO rounds. Both levels were
+buffer's fanout (16 against 8) and its `record` check after both ECO rounds
+(runs/14). Both levels were
 built and signed off stage by stage with the committed flow, at the thread
 counts that the Makefile pins. The top's clock tree misses its aims (skew
 0.651 ns against 0.35 ns, 592 `pclk` and 61 `clk_core` registers over
