@@ -17,7 +17,7 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 TOP_SLICE_VIEWS := $(addprefix $(TOP_ROOT)/build/slice/abstract/,tse_slice.lef \
   tse_slice_slow.lib tse_slice_typ.lib tse_slice_fast.lib)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco2 top-eco2-route top-eco3 top-eco3-route top-place-report top-picture top-picture-units \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco2 top-eco2-route top-eco3 top-eco3-route top-names top-place-report top-picture top-picture-units \
   top-slice-views top-clean-layout top-clean
 
 # SRAM views with a usable output load limit (see config.mk)
@@ -125,6 +125,19 @@ top-eco3-route:
 	  TOP_ECO_SPEF_DIR=$(TOP_ECO3_SIGNOFF)/parasitics TOP_ECO_ROUND=3 \
 	  TOP_ECO_REROUTE_NETS="$(TOP_ECO_REROUTE_NETS)" RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
+
+# A routed top made before the fanout guard named its buffers apart from
+# their nets (flow/top/names.tcl, runs/14): the same database with those
+# names changed, in the variant TOP_NAMES_FROM with an n appended.
+TOP_NAMES_FROM ?= eco2
+TOP_NAMES_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tse_top/$(TOP_NAMES_FROM)n
+top-names:
+	mkdir -p $(TOP_NAMES_RESULTS)
+	cp $(TOP_WORK)/results/ihp-sg13g2/tse_top/$(TOP_NAMES_FROM)/6_final.odb $(TOP_NAMES_RESULTS)/6_0_routed.odb
+	cp $(TOP_WORK)/results/ihp-sg13g2/tse_top/$(TOP_NAMES_FROM)/6_1_fill.sdc $(TOP_NAMES_RESULTS)/6_0_routed.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_NAMES_FROM)n run RUN_SCRIPT=$(TOP_ROOT)/flow/top/names.tcl \
+	  RUN_LOG_NAME_STEM=6_0_names
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_NAMES_FROM)n do-6_report do-gds
 
 # Slow-corner timing and a picture of the placed top
 top-place-report: top-place

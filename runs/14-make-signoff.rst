@@ -106,5 +106,88 @@ tree has none either (its ``4_cts.odb`` and its second round's database
 were read), so the guard leaves that tree as it is. A third one-piece run
 with the guard, which must also renew ``runs/signoff.csv`` for the
 ``record`` check if its layout is not build/top9a's, was not made in this
-session. Why the fresh slice is not build/slice's layout was not found:
-both were built by the committed flow at eight threads.
+session. Why the fresh slice is not build/slice's layout is told below (third
+run): build/slice's ECO rounds were made with an older ``eco.tcl``.
+
+Third run: commit 13b9301
+-------------------------
+
+Started 15:53:19 on a fresh clone, with the fanout guard (commit bed46dc).
+
+Why a fresh slice is not build/slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's logs end each step with the first 20 digits of the sha1 of the
+step's database. Between this run's slice and build/slice they are equal
+at every step of the base run: synthesis (the netlists differ only in the
+source paths, ``/work/fresh`` against ``/work/main``), floorplan
+(``4123a690...``), placement (``c950b2c5...``), the tree (``b1c2a0f4...``),
+and detailed routing (``685bb2d9...``). The global-route database's digest
+differs, but its DEF, written from both, and its ``route.guide`` are the
+same files, and the base run's final netlist and SPEF are the same but for
+the SPEF's date. The runs part in the first ECO round: build/slice's round
+was made at 00:41 on 2026-12-24, before commit a29d5a9 changed
+``flow/slice/eco.tcl`` (the round now reads the extraction named for each
+corner and prints the slack before and after). Its log shows 22 hold
+buffers from -0.264 ns at ``u_ts.u_macro/A_DIN[33]``; this run's shows 17
+from +0.040 ns. The flow repeats itself at its pinned thread counts; the
+release's slice was made from an earlier script, not by another draw.
+
+Course of the run
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (times from the results' dates)
+     - result
+   * - slice base run to GDS (16:32), two ECO rounds and the abstract (17:03)
+     - the abstract LEF is build/slice's file again (sha256 6894b60b...)
+   * - slice sign-off (``signoff run signoff/tse_slice.toml -j 4``), 18:13
+     - SIGNOFF PASS, 30 checks: setup +0.15065 ns slow, hold +0.055606 ns
+       fast, 25.667 mW, wire 1.2534e6 um, DRC 3 of 3 in 4,188 s; the
+       second run's figures to the digits printed there
+   * - top synthesis (17:04), tree (17:28), GDS (18:07)
+     - the guard printed ``clock_fanout: clknet_0_u_search_ctrl.bitmap_clk
+       had 16 loads, now 2 buffers``; sign-off's slack run on the base:
+       setup -0.661 ns, hold -0.015 ns
+   * - top ECO round 1 (18:35), round 2 (19:14)
+     - round 1 slack run: setup +0.054 ns, hold +0.050 ns
+   * - top sign-off (``signoff run signoff/tse_top.toml -D variant=eco2
+       -j 12``), 19:36
+     - SIGNOFF FAIL, 22 passed; failed ``gatesim``, ``equiv``, ``rtl``,
+       ``structure``, ``crossings``, ``power``, ``ir``, ``parasitics``
+       and ``record``; slack, electrical (fanout included), clocks, DRC,
+       LVS, antenna, routing, levels and goals pass
+   * - the whole target
+     - ``make: *** [Makefile:56: signoff] Error 2`` after 223.6 min
+       (``real 223m34s``); the own checks did not run
+
+Every failure but ``record`` has one cause, the guard's names: each new
+buffer was named after the net that it drives. Seven checks stopped on
+the final netlist::
+
+    ERROR rtl          0 of 1 items passed, 20 s
+            error run: yosys exited with 1: .../layout/final.v:110129: ERROR: Cannot add cell `\clkfanout_0_clknet_0_u_search_ctrl_bitmap_clk' because a signal with the same name was already created at .../layout/final.v:39506.7-39506.52!
+
+and sign-off's extraction of those two nets could not be read back::
+
+    FAIL  parasitics   0 of 3 items passed, 183 s
+            fail slow_1p08V_125C: 2 of 41384 loaded nets have no or partial parasitics (unrouted or open?): clkfanout_0_clknet_0_u_search_ctrl_bitmap_clk, clkfanout_1_clknet_0_u_search_ctrl_bitmap_clk
+
+    [WARNING STA-1652] .../parasitics/fast_1p32V_m40C.spef line 427589, pin clkfanout_0_clknet_0_u_search_ctrl_bitmap_clk:25 not found.
+
+A SPEF node ``NET:25`` reads as pin 25 of an instance called ``NET`` when
+there is one. The flow's own final report of the ECO rounds shows the same
+warning 288 times (``6_report.log`` of ``eco2``), and the ECO rounds read
+those extractions, so the two nets were repaired without their wires.
+``record`` failed as in the second run (wire length 5.4107e6 against
+5.7072e6 um, excepted endpoints 12506 against 12510), and ``power_mw`` was
+not measured.
+
+Fix: the guard names its buffer ``clkfanout_buf_STEM`` and its net
+``clkfanout_net_STEM``, and stops if either name exists. For this run's
+database, ``make top-names`` (``flow/top/names.tcl``) gives the two
+buffers and nets those names on the routed top and writes variant
+``eco2n``: no cell, pin, wire or placement changes. Its final report reads
+the flow's extraction with no STA-1652 warning (288 on ``eco2``).

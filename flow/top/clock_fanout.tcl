@@ -39,9 +39,18 @@ foreach net [$block getNets] {
     if {[llength $members] == 0} continue
     set xs [lmap member $members {lindex $member 1}]
     set ys [lmap member $members {lindex $member 2}]
-    set name "clkfanout_${group}_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set group_net [odb::dbNet_create $block $name]
+    # The buffer and its net take different names: where an instance and
+    # a net share one, a SPEF node "NET:25" reads as the instance's pin 25
+    # (STA-1652, "pin not found"), and the net loses its parasitics. The
+    # third one-piece run failed sign-off's parasitics check so (runs/14).
+    set stem "${group}_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]"
+    set inst_name "clkfanout_buf_$stem"
+    set net_name "clkfanout_net_$stem"
+    if {[$block findInst $inst_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+      error "clock_fanout: $inst_name or $net_name exists already"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master $inst_name]
+    set group_net [odb::dbNet_create $block $net_name]
     $group_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $group_net
