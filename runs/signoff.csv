@@ -6,18 +6,18 @@ tse_slice,bench_search_beats,236
 tse_slice,bench_search_cycles,526
 tse_slice,bench_search_end_ns,66116.2
 tse_slice,bench_search_start_ns,62152.5
-tse_slice,cell_area_um2,414728
+tse_slice,cell_area_um2,414721
 tse_slice,core_area_um2,1.29817e+06
 tse_slice,die_area_um2,1.31547e+06
 tse_slice,excepted_endpoints,0
 tse_slice,exceptions,4
-tse_slice,hold_slack_ns,0.05495
+tse_slice,hold_slack_ns,0.055606
 tse_slice,period_ns,7.5
-tse_slice,power_mw,25.6601
-tse_slice,setup_slack_ns,0.290452
+tse_slice,power_mw,25.6675
+tse_slice,setup_slack_ns,0.150647
 tse_slice,synth_cells,12907
 tse_slice,timed_endpoints,23502
-tse_slice,wire_length_um,1.25382e+06
+tse_slice,wire_length_um,1.25342e+06
 tse_top,bench_linked_search_cycles,524
 tse_top,bench_pruned_linked_search_cycles,74
 tse_top,bench_pruned_search_cycles,77
