@@ -25,16 +25,16 @@ tse_top,bench_search_beats,236
 tse_top,bench_search_cycles,526
 tse_top,bench_search_end_ns,66116.2
 tse_top,bench_search_start_ns,62152.5
-tse_top,cell_area_um2,999410
+tse_top,cell_area_um2,985315
 tse_top,core_area_um2,7.39785e+06
 tse_top,die_area_um2,7.84451e+06
-tse_top,excepted_endpoints,12510
+tse_top,excepted_endpoints,12506
 tse_top,exceptions,8
-tse_top,hold_slack_ns,0.047919
+tse_top,hold_slack_ns,0.045237
 tse_top,max_delays_ns,67.5
 tse_top,period_ns,7.5
-tse_top,power_mw,160.424
-tse_top,setup_slack_ns,0.193697
+tse_top,power_mw,159.546
+tse_top,setup_slack_ns,0.143226
 tse_top,synth_cells,33087
-tse_top,timed_endpoints,43042
-tse_top,wire_length_um,5.70721e+06
+tse_top,timed_endpoints,43040
+tse_top,wire_length_um,5.41066e+06
