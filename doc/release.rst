@@ -10,8 +10,10 @@ release was built from and what they reported.
 
 Release 1.0 is signed off at both levels. ``signoff run`` gives SIGNOFF
 PASS at ``tse_slice`` and at ``tse_top``, and the project's own checks pass.
-The release bar (``signoff run --release``) passes at both levels. ``make signoff`` has not run in one piece; both levels
-were built and signed off stage by stage with the committed flow.
+The release bar (``signoff run --release``) passes at both levels. ``make signoff`` has not passed in one piece; both levels
+were built and signed off stage by stage. The slice's ECO rounds in
+build/slice ran ``flow/slice/eco.tcl`` as it was before commit a29d5a9, so
+``make signoff`` now rebuilds another slice layout (runs/14, third run).
 
 Identification
 --------------
@@ -118,16 +120,21 @@ All from ``make signoff-own`` on the two sign-off runs above (commit
 Open items at release
 ---------------------
 
-- ``make signoff`` in one piece from a clean checkout has not finished: its
-  first run (commit 5d79b67) stopped in the top's floorplan, where the
-  flow's Makefile under ``make -j 2`` asked for a step's side file before the
-  step had run; the flow's sub-makes run one job at a time since commit
-  7b5c505. The second run signed the slice off and failed the top's
-  ``electrical`` check, where a clock root buffer of the rebuilt top drives
-  16 buffers against the fanout limit of 8, and its ``record`` check, since
-  that top is another layout than the recorded one (runs/14); a guard for
-  the fanout followed in commit bed46dc. The released databases
-  are those of the stage-by-stage build, which pass.
+- ``make signoff`` in one piece from a clean checkout has not given
+  SIGNOFF PASS at both levels (runs/14). Its first run (commit 5d79b67)
+  stopped in the top's floorplan on a ``make -j`` race (fixed, commit
+  7b5c505); the second failed the top's ``electrical`` check on a clock
+  root with 16 loads (guard added, commit bed46dc); the third (commit
+  13b9301) signed the slice off and failed the top on the guard's names,
+  a buffer named as its net (fixed, commit bee5b1b). That third layout,
+  with the names changed by ``make top-names``, passes sign-off at the
+  top and the release bar at the slice, and ``runs/signoff.csv`` holds
+  its figures from commit 3635922 on, so the released build/top9a no
+  longer matches the record after this release's commit. On that layout
+  the project's grid-margin check fails at one Metal1 finger of a VSS pin
+  (83.5 % of the DC limit at 1.25 x, aim 70 %), with a current that the
+  cell's own power does not explain (runs/14). The released databases are
+  those of the stage-by-stage build, which pass.
 - The clock tree misses its skew and reach aims (above) after three
   attempts (runs/12, runs/13). Sign-off's timing and clock-slew checks
   include the tree as built and pass.

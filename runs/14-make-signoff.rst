@@ -191,3 +191,68 @@ database, ``make top-names`` (``flow/top/names.tcl``) gives the two
 buffers and nets those names on the routed top and writes variant
 ``eco2n``: no cell, pin, wire or placement changes. Its final report reads
 the flow's extraction with no STA-1652 warning (288 on ``eco2``).
+
+After the run, on its databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each step ran from the run's clone (``/work/fresh``, commit 13b9301, with
+``flow/top.mk`` and ``flow/top/names.tcl`` as in commit bee5b1b) or from a
+second clone on the same ``build/`` folder, each sign-off run with its own
+``--out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make top-names`` (variant ``eco2n``)
+     - 2 buffers and nets renamed; final report without STA-1652
+   * - ``signoff run signoff/tse_slice.toml -j 3 --record --out
+       build/signoff-record/tse_slice`` (commit 13b9301)
+     - SIGNOFF PASS, 29 checks; slice rows of ``runs/signoff.csv`` renewed
+       (commit 0c90682)
+   * - ``signoff run signoff/tse_top.toml -D variant=eco2n -j 12 --record``
+     - SIGNOFF PASS, 30 checks: setup +0.143 ns slow, hold +0.045 ns fast,
+       159.55 mW, IR 5.28 mV (0.44 %), wire 5.41e6 um, DRC, LVS, antenna,
+       parasitics 3 of 3, electrical 19 of 19, clocks 16 of 16, crossings
+       10 of 10; top rows renewed (commit 3635922)
+   * - ``signoff run signoff/tse_slice.toml --release -j 4 --out
+       build/release/tse_slice`` (commit 0c90682)
+     - SIGNOFF PASS, 30 checks, ``record`` 21 of 21
+   * - ``signoff run signoff/tse_top.toml -D variant=eco2n --release -j 8
+       --out build/release/tse_top`` (commit 3635922)
+     - RELEASE_TOP
+   * - own checks (``fourstate``, both floorplan checks, scan chains and
+       shift at both levels, ``clock-tree``, ``flat-timing``), on ``eco2n``
+     - all pass. Flat timing: setup +0.143 ns ``clk_core``, +0.293 ns
+       ``pclk`` slow; hold +0.052 ns ``clk_core``, +0.081 ns ``pclk`` fast.
+       Scan: own chains 446 to 459 flops, whole chip 50 of 50 chains shift
+   * - ``make grid-margin``
+     - **FAIL**: ``top VSS Metal1: 83.5% of the DC limit, above 70%``; IR at
+       1.25 x 0.661 % VDD and 0.615 % VSS (limit 2 %); the other layers
+       pass (TopMetal1 50.1 %, Metal5 47.9 %, TopVia1 15.8 %)
+   * - ``make handoff TOP_FINAL_VARIANT=eco2n``
+     - manifest PASS (15 of 15 inputs as sign-off read them), GDS readback
+       PASS, then stops at its grid step on the same failure
+
+Clock tree of this top (``make clock-tree``, slow corner): ``clk_core``
+skew 0.473 ns over 5,499 flops, ``pclk`` 0.235 ns; 511 ``pclk`` and 16
+``clk_core`` flops over 150 um from their driver (build/top9a: 0.651 ns,
+0.472 ns, 592 and 61). The aims (0.35 ns, none over 150 um) are still
+missed.
+
+The Metal1 reading. The worst segment runs from the VSS rail at
+(2464.555, 1334.34) to (2464.600, 1333.845) um, 0.1737 mA at 1 x, inside
+``wire26348`` (``sg13g2_buf_4``, a repeater of ``u_sb_hi.read_data[12]``
+on a 58.6 fF net). Its middle lies 0.03 um below the 0.44 um rail, so the
+check takes the width of the cell's VSS finger there (0.26 um). The cell's
+own power in sign-off's ``power/instances.tsv`` is 0.64 uW, about 0.5 uA,
+and the only other resistor at the finger's end node in
+``ir/VSS.current.csv`` carries 0.12 nA; so as read, 0.17 mA enters that
+node and does not leave it through a listed resistor, and neither the
+cell's power nor the file explains it. Where the solver puts that current
+was not found. A via stack from the TopMetal1 strap at x 2464.4 lands on
+the rail 0.15 um away and brings 0.10 mA down to Metal1. build/top9a
+has a rail segment beside it with 0.156 mA (x 2465.7 to 2467.9), which the
+check read at the rail's width. The check is left as written; its failure
+stands, open.

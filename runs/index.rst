@@ -360,3 +360,23 @@ where the run stopped before global or detailed routing.
      - slice DRC, LVS pass
      - -
      - 14-make-signoff.rst
+   * - make signoff, third run (commit 13b9301, fresh clone, 224 min)
+     - both
+     - slice SIGNOFF PASS; top eco2 SIGNOFF FAIL, 22 passed: seven checks on the guard's names, ``parasitics``, ``record``
+     - +0.151 ns slice; top +0.143 ns (sign-off, two nets without parasitics)
+     - 0 after round 1
+     - +0.056 ns slice; top +0.045 ns
+     - 0
+     - slice DRC, LVS pass; top DRC, LVS pass
+     - -
+     - 14-make-signoff.rst
+   * - third run's top, names changed (``make top-names``, variant eco2n), sign-off with ``--record``
+     - tse_top
+     - SIGNOFF PASS, 30 checks; own checks pass but ``grid-margin`` (VSS Metal1 83.5 %)
+     - +0.143 ns (sign-off)
+     - 0
+     - +0.045 ns (sign-off)
+     - 0
+     - 0
+     - 985,315 um2
+     - 14-make-signoff.rst

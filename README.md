@@ -16,7 +16,8 @@ design review and the release note).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Both levels are signed
+Release 1.0 is commit 13b9301: the table's rows other than the one-piece
+run give its figures, from the databases below. Both levels are signed
 off: `signoff run` gives SIGNOFF PASS at `tse_slice` (30 checks) and at
 `tse_top` (30 checks, setup +0.194 ns slow, hold +0.048 ns fast), and the
 project's own checks pass (flat timing, grid margin at 1.25 times the
@@ -27,21 +28,24 @@ last setup path. The release bar (`signoff run --release`) passes at both levels
 `make handoff` builds every view from the two sign-off runs, with its GDS
 readback, grid, pin and chain steps passing and its manifest written.
 
-What is not yet done: `make signoff` has not yet finished in one piece
-from a clean checkout (runs/14). Its first run (commit 5d79b67) built the slice to its
-second ECO round and its abstract and then stopped in the top's floorplan,
-where the flow's own Makefile, run under the `make -j 2` that builds the top
-beside the slice's sign-off, asked for a side file before the step that
-writes it (`No rule to make target 2_1_floorplan.sdc`); the flow's
-sub-makes now run one job at a time (commit 7b5c505). The second run
-signed the slice off and failed the top's `electrical` check on one clock
-buffer's fanout (16 against 8) and its `record` check after both ECO rounds
-(runs/14). Both levels were
-built and signed off stage by stage with the committed flow, at the thread
-counts that the Makefile pins. The top's clock tree misses its aims (skew
-0.651 ns against 0.35 ns, 592 `pclk` and 61 `clk_core` registers over
-150 um from their driver) after three attempts (runs/12, runs/13). See
-Open items.
+What is not yet done: `make signoff` has not yet given SIGNOFF PASS at
+both levels in one piece from a clean checkout (runs/14). Its third run
+(commit 13b9301, 224 min) signed the slice off with the second run's
+figures to the digit, and showed why build/slice is another layout (its
+ECO rounds were made with an older `eco.tcl`). Its top failed seven checks
+because the clock fanout guard gave two buffers the names of their nets,
+which Yosys refuses and the SPEF reader misreads; the guard now names them
+apart (commit bee5b1b). Renamed on the routed top by `make top-names`, the
+same layout gives SIGNOFF PASS at `tse_top` (30 checks, setup +0.143 ns,
+hold +0.045 ns, 159.55 mW), the release bar passes at the slice, and the
+own checks pass except `make grid-margin`, which reads 83.5 % of the DC
+limit on one Metal1 finger of a VSS pin (limit 70 %). The commits after
+13b9301 renew `runs/signoff.csv` from that layout, so build/top9a no
+longer matches the record at this README's commit; `make signoff` now
+rebuilds the same slice, and a top whose ECO rounds read the two renamed
+nets' wires, which was not yet run. The top's clock tree misses its aims (skew 0.651 ns
+against 0.35 ns on build/top9a, 0.473 ns on the third run's top) after
+three attempts (runs/12, runs/13). See Open items.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -68,7 +72,7 @@ Open items.
 | clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver | `clk_core` skew 0.651 ns over 5,499 top flops, `pclk` 0.472 ns; 592 `pclk` and 61 `clk_core` registers over 150 um. A clock gate per 150 um of the spine left 1 and 9 registers over 150 um at the tree stage but stopped in routing (runs/13) | `make clock-tree` in `make signoff-own`, build/top9a; trials at commit 6740422 | **missed** after three attempts (aims; the check reports) |
 | channels between slices | at most 40 um | 39.84 um | `make top-check-floorplan` | met |
 | release bar, both levels | `signoff run --release` passes | slice PASS; top PASS, 31 checks, `record` within 2 % of `runs/signoff.csv` | slice: `--release -j 4 --out build/release/tse_slice` (commit d2c5bb0); top: `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8 --out build/release/tse_top`, commit 89e6aca | met |
-| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (flow sub-make under `make -j`, fixed in commit 7b5c505). Second run, 247 min: slice SIGNOFF PASS, 30 checks (setup +0.151 ns slow, hold +0.056 ns fast, 25.67 mW); top SIGNOFF FAIL, 29 passed (setup +0.219 ns, hold +0.037 ns, 159.52 mW), failed `electrical` (a clock root drives 16 buffers, limit 8) and `record` (another layout than the recorded one); own checks not reached | fresh clones at commits 5d79b67 and 7b5c505, `build/` an empty link under /var/cache; runs/14 | **open** |
+| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (fixed in commit 7b5c505); second run: top failed `electrical` (a clock root drove 16 buffers) and `record`. Third run, 224 min: slice SIGNOFF PASS, 30 checks (setup +0.151 ns slow, hold +0.056 ns fast, 25.67 mW); top SIGNOFF FAIL, 22 passed, on the fanout guard's names (seven checks) and `record`. The same top with the names changed (`make top-names`, variant eco2n): SIGNOFF PASS, 30 checks, setup +0.143 ns, hold +0.045 ns, 159.55 mW, IR 0.44 %; own checks pass but `grid-margin` (top VSS Metal1 83.5 % of the DC limit at 1.25 x, limit 70 %); flat timing +0.143 ns setup, +0.052 ns hold | fresh clones at commits 5d79b67, 7b5c505 and 13b9301, `build/` an empty link under /var/cache; sign-off of eco2n with `--record`, commit 3635922; runs/14 | **open** |
 
 ## RTL freeze
 
@@ -96,6 +100,7 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make slice-place`, `make slice-abstract` | the slice to placement, and its LEF and Liberty views |
 | `make slice-finish`, `make slice-eco`, `make slice-eco2` | the slice to GDS, then two ECO rounds on the routed database, the second on sign-off's extraction of the first |
 | `make top-place`, `make top-finish`, `make top-eco`, `make top-eco2` | the top on the slice views, to placement or to GDS, then two ECO rounds, each on sign-off's extraction of the database before it (`make top-eco3` adds a third; the release needed two) |
+| `make top-names` | gives the fanout guard's buffers and nets distinct names on a routed top made before commit bee5b1b (variant eco2n from eco2) |
 | `make scan-chains-slice`, `scan-chains-top`, `scan-shift-slice`, `scan-shift-top` | chain trace and balance, and the shift simulation |
 | `make clock-tree`, `make flat-timing`, `make grid-margin` | skew and insertion, flat timing, IR at 1.25 x and electromigration |
 | `make signoff` | rebuilds both levels from a clean tree to GDS, runs `signoff` at both levels and the checks above, and stops at the first failure (hours) |
@@ -114,32 +119,31 @@ had no locked limits beside it, so its `lock` check was not applicable.
 
 ## Open items
 
-- `make signoff` has not finished in one piece from a clean checkout. Its
-  first run, on a fresh clone at commit 5d79b67, built the slice through its
-  second ECO round (1 h 25 min) and its abstract, then stopped in the top's
-  floorplan: the `make -j 2` that builds the top beside the slice's
-  sign-off reached the flow's own Makefile, which then asked for
-  `2_1_floorplan.sdc` before the step that writes it as a side file had
-  run. The flow's sub-makes run one job at a time since commit 7b5c505. A
-  second run on a fresh clone at that commit signed the slice off (SIGNOFF
-  PASS, 30 checks) and took the top through both ECO rounds, and the top's
-  sign-off then failed `electrical` and `record` (29 checks passed): the root buffer of the
-  `u_search_ctrl.bitmap_clk` tree drives 16 buffers against Liberty's
-  fanout limit of 8, because the gate's registers were placed in 89 by
-  192 um and the tree's inner levels, shorter than the 100 um between
-  buffers, got none (runs/14). Its slice is not the layout of build/slice:
-  the abstract LEF is the same file, but its GDS and Liberty views differ
-  (setup +0.151 ns against +0.290 ns), so its top placed differently from
-  build/top9a and its figures no longer matched `runs/signoff.csv`. A
-  guard after the tree now splits clock buffers over 8 loads (seen to split
-  that root on the run's placement, and idle on build/top9a's tree); a
-  third run with it was not made. The
-  run's parts ran stage by stage before: the slice's layout and sign-off at the
-  current RTL, the top rebuilt in build/top9a (runs/12), its two ECO rounds,
-  the top's sign-off and `make signoff-own`. A whole run takes about five
-  hours, so it must start at the beginning of a session, on a fresh clone
-  with `build/` an empty link under /var/cache.
-- The clock tree misses its aims after three attempts: `clk_core` has
+- `make signoff` has not given SIGNOFF PASS at both levels in one piece
+  from a clean checkout (runs/14). The first run stopped on a `make -j`
+  race in the flow's sub-make (fixed, commit 7b5c505); the second failed
+  the top's `electrical` check on a clock root with 16 loads (a fanout
+  guard after the tree followed, commit bed46dc). The third (commit
+  13b9301) signed the slice off and failed the top on the guard's names:
+  each new buffer had its net's name, so Yosys refused the final netlist
+  (`rtl`, `equiv`, `structure`, `crossings`, `gatesim`, `power`, `ir`) and
+  the SPEF reader took `NET:25` for an instance pin (`parasitics`); the
+  ECO rounds had read those nets without wires too. The guard now names
+  buffer and net apart (commit bee5b1b). The renamed layout (`make
+  top-names`) passes sign-off at the top and the release bar at the
+  slice, and its record is now `runs/signoff.csv`. A fourth run at the
+  current commit has not been made: it will build its top with the new
+  names from the tree on, so its ECO rounds read those two nets' wires
+  and its figures may move within the record's 2 %.
+- On that layout `make grid-margin` fails: the top's VSS Metal1 reads
+  83.5 % of the DC limit at 1.25 x (limit 70 %) on one 0.26 um finger of
+  `wire26348`'s VSS pin (`sg13g2_buf_4` repeating `u_sb_hi.read_data[12]`,
+  58.6 fF). The current file gives that finger 0.17 mA, though sign-off's
+  power puts the cell at 0.64 uW (about 0.5 uA), and the finger's end node
+  has no other resistor with a current to match; where the solver puts
+  that current was not found (runs/14). The check stands as written, the
+  item is open, and `make handoff` stops at its grid step on that layout.
+- The clock tree misses its aims after three attempts. On build/top9a `clk_core` has
   0.651 ns of skew over its 5,499 top flops at the slow corner and the four
   slice clock pins spread from 1.161 to 1.653 ns; 592 `pclk` and 61
   `clk_core` registers lie over 150 um from their driver. The far registers
@@ -156,7 +160,9 @@ had no locked limits beside it, so its `lock` check was not applicable.
   trial (port regions, delay balancing, cluster sizes) brought `clk_core`
   under 0.5 ns at the tree stage. The options stay at 0 in
   `flow/top/config.mk`. Sign-off's timing and its clock-slew check include
-  the tree as built, and both pass.
+  the tree as built, and both pass. The third one-piece run's top reads
+  0.473 ns for `clk_core` and 0.235 ns for `pclk`, with 511 `pclk` and 16
+  `clk_core` flops over 150 um (`make clock-tree` on variant eco2n).
 - The second ECO round's setup repair stops near +0.1 ns of its own
   estimate whatever its margin (+0.097 ns against the 0.2 ns asked for);
   sign-off then read +0.194 ns on build/top9a and -0.044 ns on build/top8
