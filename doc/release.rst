@@ -128,12 +128,12 @@ Open items at release
   13b9301) signed the slice off and failed the top on the guard's names,
   a buffer named as its net (fixed, commit bee5b1b). That third layout,
   with the names changed by ``make top-names``, passes sign-off at the
-  top and the release bar at the slice, and ``runs/signoff.csv`` holds
+  top and the release bar at both levels, and ``runs/signoff.csv`` holds
   its figures from commit 3635922 on, so the released build/top9a no
   longer matches the record after this release's commit. On that layout
   the project's grid-margin check fails at one Metal1 finger of a VSS pin
-  (83.5 % of the DC limit at 1.25 x, aim 70 %), with a current that the
-  cell's own power does not explain (runs/14). The released databases are
+  (83.5 % of the DC limit at 1.25 x, aim 70 %), where the solver's model
+  routes the rail's current through the cell's pin node (runs/14). The released databases are
   those of the stage-by-stage build, which pass.
 - The clock tree misses its skew and reach aims (above) after three
   attempts (runs/12, runs/13). Sign-off's timing and clock-slew checks

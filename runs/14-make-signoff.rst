@@ -221,7 +221,7 @@ second clone on the same ``build/`` folder, each sign-off run with its own
      - SIGNOFF PASS, 30 checks, ``record`` 21 of 21
    * - ``signoff run signoff/tse_top.toml -D variant=eco2n --release -j 8
        --out build/release/tse_top`` (commit 3635922)
-     - RELEASE_TOP
+     - SIGNOFF PASS, 31 checks, ``record`` 22 of 22
    * - own checks (``fourstate``, both floorplan checks, scan chains and
        shift at both levels, ``clock-tree``, ``flat-timing``), on ``eco2n``
      - all pass. Flat timing: setup +0.143 ns ``clk_core``, +0.293 ns
@@ -246,13 +246,38 @@ The Metal1 reading. The worst segment runs from the VSS rail at
 ``wire26348`` (``sg13g2_buf_4``, a repeater of ``u_sb_hi.read_data[12]``
 on a 58.6 fF net). Its middle lies 0.03 um below the 0.44 um rail, so the
 check takes the width of the cell's VSS finger there (0.26 um). The cell's
-own power in sign-off's ``power/instances.tsv`` is 0.64 uW, about 0.5 uA,
-and the only other resistor at the finger's end node in
-``ir/VSS.current.csv`` carries 0.12 nA; so as read, 0.17 mA enters that
-node and does not leave it through a listed resistor, and neither the
-cell's power nor the file explains it. Where the solver puts that current
-was not found. A via stack from the TopMetal1 strap at x 2464.4 lands on
-the rail 0.15 um away and brings 0.10 mA down to Metal1. build/top9a
-has a rail segment beside it with 0.156 mA (x 2465.7 to 2467.9), which the
-check read at the rail's width. The check is left as written; its failure
-stands, open.
+own power in sign-off's ``power/instances.tsv`` is 0.64 uW, about 0.5 uA.
+The rows of ``ir/VSS.current.csv`` along that rail (y 1334.34) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resistor (um)
+     - current at 1 x
+   * - rail 2463.42 to 2464.555 (fed by 71 uA from the west and 103 uA
+       down the via stack from the TopMetal1 strap at x 2464.4)
+     - 173.7 uA
+   * - finger 1: 2464.555, 1334.34 to 2464.600, 1333.845
+     - 173.7 uA
+   * - on from that node: to 2464.815, 1334.61, and the rail to 2465.575
+     - 0.12 uA
+   * - rail 2465.835 to 2466.865, and finger 2 (2466.865 to 2467.125 at
+       y 1333.6)
+     - 94.3 and 78.9 uA
+   * - rail 2467.125 to 2467.39, where both join
+     - 173.1 uA
+
+The file has no rail resistor between x 2464.555 and 2464.86, where the
+first finger's shape covers the rail. What enters finger 1 (173.7 uA)
+equals, within 0.6 uA, what leaves by finger 2 and the rail beside it
+(173.1 uA), and no listed resistor joins them; the path between is not in
+the file, and is taken to be the solver's connection of the cell's pin
+shapes to one node of the instance. Read so, the rail's current crosses
+the cell through its pin node, and the check divides it by a finger's
+width where the metal that carries it is the 0.44 um rail with the finger
+over it (0.217 mA at 1.25 x on 0.44 um would be 49 %). This was read from
+the current file; the solver's source was not read. build/top9a has a rail
+segment beside it with 0.156 mA (x 2465.7 to 2467.9), which the check read
+at the rail's width. The check is left as written this session; its
+failure stands, open, and how a segment that joins a rail to a pin node
+is to be measured is the next step.

@@ -37,7 +37,7 @@ because the clock fanout guard gave two buffers the names of their nets,
 which Yosys refuses and the SPEF reader misreads; the guard now names them
 apart (commit bee5b1b). Renamed on the routed top by `make top-names`, the
 same layout gives SIGNOFF PASS at `tse_top` (30 checks, setup +0.143 ns,
-hold +0.045 ns, 159.55 mW), the release bar passes at the slice, and the
+hold +0.045 ns, 159.55 mW), the release bar passes at both levels, and the
 own checks pass except `make grid-margin`, which reads 83.5 % of the DC
 limit on one Metal1 finger of a VSS pin (limit 70 %). The commits after
 13b9301 renew `runs/signoff.csv` from that layout, so build/top9a no
@@ -72,7 +72,7 @@ three attempts (runs/12, runs/13). See Open items.
 | clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver | `clk_core` skew 0.651 ns over 5,499 top flops, `pclk` 0.472 ns; 592 `pclk` and 61 `clk_core` registers over 150 um. A clock gate per 150 um of the spine left 1 and 9 registers over 150 um at the tree stage but stopped in routing (runs/13) | `make clock-tree` in `make signoff-own`, build/top9a; trials at commit 6740422 | **missed** after three attempts (aims; the check reports) |
 | channels between slices | at most 40 um | 39.84 um | `make top-check-floorplan` | met |
 | release bar, both levels | `signoff run --release` passes | slice PASS; top PASS, 31 checks, `record` within 2 % of `runs/signoff.csv` | slice: `--release -j 4 --out build/release/tse_slice` (commit d2c5bb0); top: `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8 --out build/release/tse_top`, commit 89e6aca | met |
-| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (fixed in commit 7b5c505); second run: top failed `electrical` (a clock root drove 16 buffers) and `record`. Third run, 224 min: slice SIGNOFF PASS, 30 checks (setup +0.151 ns slow, hold +0.056 ns fast, 25.67 mW); top SIGNOFF FAIL, 22 passed, on the fanout guard's names (seven checks) and `record`. The same top with the names changed (`make top-names`, variant eco2n): SIGNOFF PASS, 30 checks, setup +0.143 ns, hold +0.045 ns, 159.55 mW, IR 0.44 %; own checks pass but `grid-margin` (top VSS Metal1 83.5 % of the DC limit at 1.25 x, limit 70 %); flat timing +0.143 ns setup, +0.052 ns hold | fresh clones at commits 5d79b67, 7b5c505 and 13b9301, `build/` an empty link under /var/cache; sign-off of eco2n with `--record`, commit 3635922; runs/14 | **open** |
+| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (fixed in commit 7b5c505); second run: top failed `electrical` (a clock root drove 16 buffers) and `record`. Third run, 224 min: slice SIGNOFF PASS, 30 checks (setup +0.151 ns slow, hold +0.056 ns fast, 25.67 mW); top SIGNOFF FAIL, 22 passed, on the fanout guard's names (seven checks) and `record`. The same top with the names changed (`make top-names`, variant eco2n): SIGNOFF PASS, 30 checks, setup +0.143 ns, hold +0.045 ns, 159.55 mW, IR 0.44 %; release bar PASS at both levels (top 31 checks); own checks pass but `grid-margin` (top VSS Metal1 83.5 % of the DC limit at 1.25 x, limit 70 %); flat timing +0.143 ns setup, +0.052 ns hold | fresh clones at commits 5d79b67, 7b5c505 and 13b9301, `build/` an empty link under /var/cache; sign-off of eco2n with `--record`, commit 3635922; runs/14 | **open** |
 
 ## RTL freeze
 
@@ -130,19 +130,23 @@ had no locked limits beside it, so its `lock` check was not applicable.
   the SPEF reader took `NET:25` for an instance pin (`parasitics`); the
   ECO rounds had read those nets without wires too. The guard now names
   buffer and net apart (commit bee5b1b). The renamed layout (`make
-  top-names`) passes sign-off at the top and the release bar at the
-  slice, and its record is now `runs/signoff.csv`. A fourth run at the
+  top-names`) passes sign-off and the release bar at both levels, and
+  its record is now `runs/signoff.csv`. A fourth run at the
   current commit has not been made: it will build its top with the new
   names from the tree on, so its ECO rounds read those two nets' wires
   and its figures may move within the record's 2 %.
 - On that layout `make grid-margin` fails: the top's VSS Metal1 reads
   83.5 % of the DC limit at 1.25 x (limit 70 %) on one 0.26 um finger of
   `wire26348`'s VSS pin (`sg13g2_buf_4` repeating `u_sb_hi.read_data[12]`,
-  58.6 fF). The current file gives that finger 0.17 mA, though sign-off's
-  power puts the cell at 0.64 uW (about 0.5 uA), and the finger's end node
-  has no other resistor with a current to match; where the solver puts
-  that current was not found (runs/14). The check stands as written, the
-  item is open, and `make handoff` stops at its grid step on that layout.
+  58.6 fF, 0.64 uW in sign-off's power). The current file has no rail
+  resistor where that finger covers the rail, and the 0.17 mA that enters
+  the finger leaves by the cell's second finger: the rail's own current,
+  fed by a via stack 0.15 um away, crosses the cell through its pin node
+  in the solver's model, and the check divides it by the finger's width
+  (on the 0.44 um rail it would read 49 %). This was read from the current
+  file, not from the solver's source (runs/14). The check stands as
+  written, the item is open, and `make handoff` stops at its grid step on
+  that layout.
 - The clock tree misses its aims after three attempts. On build/top9a `clk_core` has
   0.651 ns of skew over its 5,499 top flops at the slow corner and the four
   slice clock pins spread from 1.161 to 1.653 ns; 592 `pclk` and 61
