@@ -542,6 +542,21 @@ help closing', Power): 'in mA per um or per cut'. The plan had first read it
 per square micron of cut, which would give a 0.19 um cut 14 uA; the table
 below gives both readings for the vias.
 
+A segment's current is divided by the width of the wire under its middle,
+or of the pin shape where no wire lies. Cell supply pins need one more rule.
+Where a cell's pin covers the Metal1 rail, the solver's current file has no
+rail resistor, and the rail's own current is sent through the pin's node by
+way of the resistor that joins the rail to one of the pin's fingers. In the
+metal the rail runs whole across the cell, and a finger carries only the
+cell's own current. For such a joint (one end on a wire, the other on the
+shapes of exactly one cell pin), the check therefore divides the cell's own
+current (its total power in sign-off's ``power/instances.tsv`` over the
+supply, at most the joint's current) by the finger's width, and the joint's
+whole current by the rail's width. ``make grid-margin-joint-bad`` gives one
+joint of the slice 0.2 mA and sees the check pass at the cells' own power
+(56.8% on the rail) and fail once every cell draws 1 W (96.2% on the
+finger).
+
 .. list-table::
    :header-rows: 1
 

@@ -11,7 +11,7 @@ CHECK_TOP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/tse_top
 
 .PHONY: clock-tree clock-tree-slice clock-tree-top clock-tree-bad
 .PHONY: flat-timing flat-timing-bad
-.PHONY: grid-margin grid-margin-slice grid-margin-bad
+.PHONY: grid-margin grid-margin-slice grid-margin-bad grid-margin-joint-bad
 
 # LIBERTY
 # Kit cells and SRAMs at each corner, and the slice's abstract for the top.
@@ -164,9 +164,10 @@ grid-margin-slice:
 # Metal1 rail or pin) carries 1 mA, nearly three times its limit.
 GRID_BAD := $(CHECKS_WORK)/grid_margin_bad
 grid-margin-bad:
-	rm -rf $(GRID_BAD) && mkdir -p $(GRID_BAD)/ir
+	rm -rf $(GRID_BAD) && mkdir -p $(GRID_BAD)/ir $(GRID_BAD)/power
 	cp $(GRID_SLICE_OUT)/report.json $(GRID_BAD)/
 	cp $(GRID_SLICE_OUT)/ir/*.csv $(GRID_BAD)/ir/
+	cp $(GRID_SLICE_OUT)/power/instances.tsv $(GRID_BAD)/power/
 	awk -F, 'BEGIN { OFS = "," } NR == 1 || $$1 != $$4 || done { print; next } { $$7 = "1.0e-03"; done = 1; print }' \
 	  $(GRID_SLICE_OUT)/ir/VDD.current.csv > $(GRID_BAD)/ir/VDD.current.csv
 	@! cmp -s $(GRID_SLICE_OUT)/ir/VDD.current.csv $(GRID_BAD)/ir/VDD.current.csv
@@ -175,3 +176,28 @@ grid-margin-bad:
 	grep "^FAIL" $(GRID_BAD)/grid_margin.txt
 	@grep -q "of the DC limit" $(GRID_BAD)/grid_margin.txt || { echo "grid-margin-bad: failed for another reason"; exit 1; }
 	@echo "grid-margin-bad: the check failed as it must"
+
+# A joint from a rail to a cell's finger (the first short upright Metal1
+# resistor with one end on a rail's line) is given 0.2 mA. At 1.25 x that is 57 % on the 0.44 um rail and
+# 96 % on a 0.26 um finger, so the check must pass while the cell draws its
+# sign-off power and fail once every cell draws 1 W.
+GRID_JOINT := $(CHECKS_WORK)/grid_margin_joint
+grid-margin-joint-bad:
+	rm -rf $(GRID_JOINT) && mkdir -p $(GRID_JOINT)/ir $(GRID_JOINT)/power
+	cp $(GRID_SLICE_OUT)/report.json $(GRID_JOINT)/
+	cp $(GRID_SLICE_OUT)/ir/*.csv $(GRID_JOINT)/ir/
+	cp $(GRID_SLICE_OUT)/power/instances.tsv $(GRID_JOINT)/power/
+	awk -F, 'BEGIN { OFS = "," } NR == FNR { if ($$1 == "Metal1" && $$4 == "Metal1" && $$3 == $$6) rail[$$3] = 1; next } \
+	  FNR == 1 || done || $$1 != "Metal1" || $$4 != "Metal1" { print; next } \
+	  { dx = $$5 - $$2; dy = $$6 - $$3; if (dx * dx < 0.01 && dy * dy > 0.09 && (($$3 in rail) != ($$6 in rail))) { $$7 = "2.0e-04"; done = 1 }; print }' \
+	  $(GRID_SLICE_OUT)/ir/VDD.current.csv $(GRID_SLICE_OUT)/ir/VDD.current.csv > $(GRID_JOINT)/ir/VDD.current.csv
+	@! cmp -s $(GRID_SLICE_OUT)/ir/VDD.current.csv $(GRID_JOINT)/ir/VDD.current.csv
+	$(call grid_run,--level slice $(GRID_JOINT) $(GRID_SLICE_ODB),$(GRID_JOINT)/grid_margin_own.txt) > $(GRID_JOINT)/own.log 2>&1 || \
+	  { grep "^FAIL" $(GRID_JOINT)/grid_margin_own.txt; echo "grid-margin-joint-bad: the joint failed at the cell's own power"; exit 1; }
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR > 1 { $$6 = "1.0" } { print }' \
+	  $(GRID_SLICE_OUT)/power/instances.tsv > $(GRID_JOINT)/power/instances.tsv
+	if $(call grid_run,--level slice $(GRID_JOINT) $(GRID_SLICE_ODB),$(GRID_JOINT)/grid_margin.txt) > $(GRID_JOINT)/grid_margin.log 2>&1; then \
+	  echo "grid-margin-joint-bad: the check passed a finger at 1 W a cell"; exit 1; fi
+	grep "^FAIL" $(GRID_JOINT)/grid_margin.txt
+	@grep -q "slice VDD Metal1: .* of the DC limit" $(GRID_JOINT)/grid_margin.txt || { echo "grid-margin-joint-bad: failed for another reason"; exit 1; }
+	@echo "grid-margin-joint-bad: the check failed as it must"

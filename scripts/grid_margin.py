@@ -104,18 +104,25 @@ class Shapes:
                                max(c.xMax() for c in boxes) + x, max(c.yMax() for c in boxes) + y)
                     self.vias[name].append((tuple(value / scale for value in outline), len(boxes)))
         # Pins carry grid current too: the SRAMs' Metal4 pins, and the cells'
-        # Metal1 pins, which the solver joins to the rails by short stubs.
+        # Metal1 pins, which the solver joins to the rails (pin_joints). Each
+        # shape keeps its instance and terminal, or None for a port.
+        self.owners = defaultdict(list)
         for iterm in net.getITerms():
+            owner = (iterm.getInst().getName(), iterm.getMTerm().getName())
             for layer, rect in iterm.getGeometries():
                 self.pins[layer.getName()].append(
                     tuple(value / scale for value in (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())))
+                self.owners[layer.getName()].append(owner)
         for bterm in net.getBTerms():
             for bpin in bterm.getBPins():
                 for box in bpin.getBoxes():
                     self.pins[box.getTechLayer().getName()].append(
                         tuple(value / scale for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+                    self.owners[box.getTechLayer().getName()].append(None)
         self.wire_index = {layer: self._bucket(rects) for layer, rects in self.wires.items()}
         self.pin_index = {layer: self._bucket(rects) for layer, rects in self.pins.items()}
+        self.owner_index = {layer: self._bucket(rects, list(zip(rects, self.owners[layer])))
+                            for layer, rects in self.pins.items()}
         self.via_index = {layer: self._bucket([outline for outline, _ in entries], entries)
                           for layer, entries in self.vias.items()}
 
@@ -149,8 +156,8 @@ class Shapes:
                 return found
         return None
 
-    def _width(self, index, x0, y0, x1, y1):
-        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+    def _width(self, index, x0, y0, x1, y1, at=None):
+        x, y = ((x0 + x1) / 2, (y0 + y1) / 2) if at is None else at
         widths = []
         for rect in self._near(index, x, y):
             if not self._inside(rect, x, y):
@@ -162,6 +169,22 @@ class Shapes:
             else:
                 widths.append(min(rect[2] - rect[0], rect[3] - rect[1]))
         return max(widths) if widths else None
+
+    def on_wire(self, layer, x, y):
+        return any(self._inside(rect, x, y) for rect in self._near(self.wire_index.get(layer, {}), x, y))
+
+    def rail_width(self, layer, x, y):
+        """Narrow side of the widest wire under a point: a rail's width."""
+        widths = [min(rect[2] - rect[0], rect[3] - rect[1])
+                  for rect in self._near(self.wire_index.get(layer, {}), x, y) if self._inside(rect, x, y)]
+        return max(widths) if widths else None
+
+    def pin_owners(self, layer, x, y):
+        return {owner for rect, owner in self._near(self.owner_index.get(layer, {}), x, y)
+                if self._inside(rect, x, y)}
+
+    def pin_width(self, layer, x0, y0, x1, y1, at):
+        return self._width(self.pin_index.get(layer, {}), x0, y0, x1, y1, at)
 
     VIA_REACH = 2.0
 
@@ -227,9 +250,61 @@ def lumped_cuts(rows, shapes, order, kinds):
     return gathered
 
 
-def check_em(level, net_name, rows, shapes, order, kinds, limits, worst):
+def read_cell_power(path):
+    """Each instance's total power in W from signoff's power/instances.tsv."""
+    columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+    power = {}
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header != columns:
+            fail(f"{path}: columns {header}, expected {columns}")
+            return power
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                power[fields[0].replace("\\", "")] = float(fields[5])
+            except (IndexError, ValueError):
+                fail(f"{path} line {number}: unparsed {line.strip()}")
+    if not power:
+        fail(f"{path}: no instances")
+    return power
+
+
+def pin_joints(rows, shapes, cell_power, supply):
+    """Resistors that join a supply wire to exactly one cell pin.
+
+    Where a cell's supply pin covers the rail, the file has no rail resistor,
+    and the rail's current passes through the pin's node by way of the
+    resistor from the rail to one of the pin's shapes (a finger). In the
+    metal the rail runs whole across the cell, and a finger carries only
+    the cell's own current, its power over the supply. Returns {row: (own
+    current in A, end on the pin, instance)}.
+    """
+    joints = {}
+    for number, row in enumerate(rows):
+        layer = row["Node0 Layer"]
+        if layer != row["Node1 Layer"]:
+            continue
+        ends = [(row["Node0 X location"], row["Node0 Y location"]),
+                (row["Node1 X location"], row["Node1 Y location"])]
+        wired = [shapes.on_wire(layer, x, y) for x, y in ends]
+        if wired.count(True) != 1:
+            continue
+        pin_end = wired.index(False)
+        owners = shapes.pin_owners(layer, *ends[pin_end])
+        if len(owners) != 1 or None in owners:
+            continue
+        instance = owners.pop()[0].replace("\\", "")
+        if instance in cell_power:
+            joints[number] = (cell_power[instance] / supply, pin_end, instance)
+    return joints
+
+
+def check_em(level, net_name, rows, shapes, order, kinds, limits, worst, joint_counts, cell_power, supply):
     unmatched = 0
     gathered = lumped_cuts(rows, shapes, order, kinds)
+    joints = pin_joints(rows, shapes, cell_power, supply)
+    passing = []
     for number, row in enumerate(rows):
         current_ma = abs(row["Current"]) * 1e3 * POWER_SCALE
         lower, upper = row["Node0 Layer"], row["Node1 Layer"]
@@ -240,12 +315,25 @@ def check_em(level, net_name, rows, shapes, order, kinds, limits, worst):
             if lower not in limits:
                 fail(f"{level} {net_name}: {lower} has no DC current limit")
                 continue
-            width = shapes.width(lower, row["Node0 X location"], row["Node0 Y location"],
-                                 row["Node1 X location"], row["Node1 Y location"])
-            if width is None or width <= 0:
-                unmatched += 1
-                continue
-            entries = [(lower, current_ma / width, width, "um")]
+            ends = [(row["Node0 X location"], row["Node0 Y location"]),
+                    (row["Node1 X location"], row["Node1 Y location"])]
+            if number in joints:
+                # Own current on the pin's shape, all of it on the rail
+                own_current, pin_end, instance = joints[number]
+                finger = shapes.pin_width(lower, *ends[0], *ends[1], at=ends[pin_end])
+                rail = shapes.rail_width(lower, *ends[1 - pin_end])
+                if not finger or not rail or finger <= 0 or rail <= 0:
+                    unmatched += 1
+                    continue
+                own_ma = min(current_ma, own_current * 1e3 * POWER_SCALE)
+                entries = [(lower, own_ma / finger, finger, "um"), (lower, current_ma / rail, rail, "um")]
+                passing.append((current_ma - own_ma, instance))
+            else:
+                width = shapes.width(lower, *ends[0], *ends[1])
+                if width is None or width <= 0:
+                    unmatched += 1
+                    continue
+                entries = [(lower, current_ma / width, width, "um")]
         else:
             if order.index(lower) > order.index(upper):
                 lower, upper = upper, lower
@@ -273,6 +361,8 @@ def check_em(level, net_name, rows, shapes, order, kinds, limits, worst):
                               "current_ma": current_ma, "x": row["Node0 X location"], "y": row["Node0 Y location"]}
     if unmatched:
         fail(f"{level} {net_name}: {unmatched} resistors lie on no shape of the net in the database")
+    largest = max(passing, default=(0.0, None))
+    joint_counts[level, net_name] = (len(joints), sum(1 for through, _ in passing if through > 1e-6), largest)
 
 
 # IR DROP
@@ -282,7 +372,7 @@ def rail_drop(rows, supply, kind):
     return supply - min(voltages) if kind == "POWER" else max(voltages)
 
 
-def level_figures(level, out, odb_path, order, kinds, limits, worst, drops):
+def level_figures(level, out, odb_path, order, kinds, limits, worst, drops, joint_counts, supply):
     report_path = out / "report.json"
     if not report_path.is_file():
         fail(f"{level}: no {report_path}")
@@ -295,6 +385,11 @@ def level_figures(level, out, odb_path, order, kinds, limits, worst, drops):
     if not Path(odb_path).is_file():
         fail(f"{level}: no database {odb_path}")
         return
+    power_path = out / "power" / "instances.tsv"
+    if not power_path.is_file():
+        fail(f"{level}: no {power_path}")
+        return
+    cell_power = read_cell_power(power_path)
 
     db = odb.dbDatabase.create()
     odb.read_db(db, str(odb_path))
@@ -315,7 +410,8 @@ def level_figures(level, out, odb_path, order, kinds, limits, worst, drops):
         current_rows = read_table(current_path, CURRENT_COLUMNS)
         voltage_rows = read_table(voltage_path, VOLTAGE_COLUMNS)
         if current_rows:
-            check_em(level, name, current_rows, Shapes(block, net, cut_layers), order, kinds, limits, worst)
+            check_em(level, name, current_rows, Shapes(block, net, cut_layers), order, kinds, limits, worst,
+                     joint_counts, cell_power, supply)
         if voltage_rows:
             drops[level][name] = (net.getSigType(), voltage_rows)
     drops[level]["_figures"] = figures
@@ -333,9 +429,9 @@ def main():
     args = parser.parse_args()
 
     order, kinds, limits = read_limits(args.tech_lef)
-    worst, drops = {}, defaultdict(dict)
+    worst, drops, joint_counts = {}, defaultdict(dict), {}
     for level, out, odb_path in args.level:
-        level_figures(level, Path(out), odb_path, order, kinds, limits, worst, drops)
+        level_figures(level, Path(out), odb_path, order, kinds, limits, worst, drops, joint_counts, args.supply)
 
     lines = [f"Grid margin at {POWER_SCALE} times the workload's power, supply {args.supply:g} V", ""]
 
@@ -389,6 +485,13 @@ def main():
                  f"above {100 * EM_FRACTION:.0f}%")
     if not worst:
         fail("no grid segment or via was read")
+    lines.append("")
+
+    # The joints of cell pins to the rails (see pin_joints)
+    lines.append("Joints of cell pins to the rails: the cell's own current on the pin's shape, all on the rail")
+    lines.append(f"{'level':<6} {'net':<5} {'joints':>7} {'passing':>8} {'largest passing mA x1.25':>25}  instance")
+    for (level, net_name), (count, through, largest) in sorted(joint_counts.items()):
+        lines.append(f"{level:<6} {net_name:<5} {count:7d} {through:8d} {largest[0]:25.4f}  {largest[1] or '-'}")
     lines.append("")
     lines += [f"FAIL {message}" for message in failures]
     lines.append("grid-margin: " + ("FAIL" if failures else "PASS"))
