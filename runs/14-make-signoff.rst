@@ -281,3 +281,109 @@ segment beside it with 0.156 mA (x 2465.7 to 2467.9), which the check read
 at the rail's width. The check is left as written this session; its
 failure stands, open, and how a segment that joins a rail to a pin node
 is to be measured is the next step.
+
+Fourth run: commit 47c6ac9
+--------------------------
+
+Started 20:59:51 on a fresh clone of a new machine, with the guard's
+names apart (commit bee5b1b). The machine was faster than the third run's:
+the whole target took 142 minutes to the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (times from the results' dates)
+     - result
+   * - slice base run, two ECO rounds and the abstract (21:47)
+     - the four views written, each corner in its own session
+   * - slice sign-off, 22:31
+     - SIGNOFF PASS, 30 checks: setup +0.150647 ns slow, hold +0.055606 ns
+       fast, 25.667 mW, IR 0.097 %; the second and third runs' figures to
+       the digit
+   * - top synthesis (21:47), GDS (22:28), ECO round 1 (22:46), round 2
+       (23:09)
+     -
+   * - top sign-off (``signoff run signoff/tse_top.toml -D variant=eco2
+       -j 12``), 23:21
+     - SIGNOFF PASS, 31 checks, ``record`` 22 of 22: setup +0.143226 ns
+       slow, hold +0.045237 ns fast, 159.546 mW, IR 5.28 mV (0.44 %),
+       wire 5,410,658 um, cell area 985,315 um2. These are the figures of
+       the third run's top renamed by ``make top-names`` (variant
+       ``eco2n``) to the digit
+   * - own checks (``make signoff-own``), 23:22
+     - ``grid-margin`` FAIL at the same place and figure as on ``eco2n``:
+       ``top VSS Metal1: 83.5% of the DC limit, above 70%``. The target
+       stopped there, with the other checks that had not yet started left
+       out
+
+The new names change nothing in the layout: the ECO rounds that now read
+the two nets' wires made the same edits as those of the third run.
+
+Grid margin at a cell's supply pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's current files show the same pattern as the top's finger of
+``wire26348``, at a small current. On the VDD rail at y 173.88 um of the
+slice, 41.6 uA comes along the rail from x 732.67 to 734.25, where the
+rail resistors stop under the pin of ``_13261_`` (``sg13g2_inv_1``,
+82 pW in sign-off's ``power/instances.tsv``). The whole 41.6 uA goes
+into that pin's finger (to 734.32, 174.542), and the rail goes on from
+734.58 with 16.3 uA::
+
+    Metal1,732.6700,173.8800,Metal1,734.2500,173.8800,4.159e-05
+    Metal1,734.2500,173.8800,Metal1,734.3200,174.5420,4.159e-05
+    Metal1,734.3200,174.5420,Metal1,734.5100,173.2100,1.857e-08
+    Metal1,734.5100,173.2100,Metal1,734.5800,173.8800,1.857e-08
+    Metal1,734.5800,173.8800,Metal1,736.0200,173.8800,1.628e-05
+
+Here no listed resistor takes the current out of the pin again. The
+path from the pin's node back to the rail is not in the file, so the
+joints of one pin do not add up to the cell's own current, and the
+cell's current has to come from sign-off's power instead. The rail under
+the cell's pin is whole in the layout (the pin's own bar,
+733.92 to 735.36 um by 173.66 to 174.10 um, lies inside the 0.44 um
+rail), and an inverter of 82 pW draws under 0.1 nA.
+
+The check now treats a resistor with one end on a wire and the other on
+the shapes of exactly one cell pin as such a joint. It divides the cell's
+own current (total power over the supply, at most the joint's current)
+by the finger's width, and the joint's whole current by the rail's width.
+Every other resistor is measured as before. Commit 7f322d1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at 1.25 x (fourth run's databases)
+     - before
+     - after
+   * - top VSS Metal1
+     - 83.5 % (0.2171 mA on 0.26 um, ``wire26348``)
+     - 49.35 % (the same current on the 0.44 um rail beside it)
+   * - top VDD Metal1
+     - 47.2 %
+     - 47.2 %
+   * - slice VDD Metal1
+     - 20.0 % (0.052 mA on 0.26 um, ``_13261_``)
+     - 18.2 %
+   * - slice VSS Metal1
+     - 22.9 %
+     - 18.5 %
+   * - joints read (top VDD, VSS)
+     - -
+     - 23,098 and 23,165; 9,870 and 9,673 carry current past the cell
+   * - verdict
+     - FAIL
+     - PASS
+
+Every instance that a joint touches was found in the power file. Two
+failing cases come with it. ``make grid-margin-bad`` (1 mA on the first
+Metal1 resistor) still fails, at 284.1 %. ``make grid-margin-joint-bad``
+gives 0.2 mA to the first upright resistor from a rail's line into a
+finger (x 40.715, y 150.477 to 151.2 in the slice): at the cells' sign-off
+power the check passes with that joint at 56.8 % on the rail, and with
+every cell at 1 W it fails at 96.2 % on the finger. A pin-to-pin resistor
+across a rail (one cell's finger to the next row's) has neither end on a
+wire and is still measured on the pin's width at its middle. The solver's
+source was not read. ``make handoff`` on the fourth run's databases, from
+the same clone moved to commit 7f322d1, passed every step (grid, pins,
+chains, GDS readback, manifest) in 3.7 minutes.

@@ -380,3 +380,13 @@ where the run stopped before global or detailed routing.
      - 0
      - 985,315 um2
      - 14-make-signoff.rst
+   * - make signoff, fourth run (commit 47c6ac9, fresh clone, 142 min to the own checks)
+     - both
+     - slice SIGNOFF PASS, 30 checks; top eco2 SIGNOFF PASS, 31 checks (``record`` 22 of 22); ``grid-margin`` FAIL (top VSS Metal1 83.5 %), PASS at 49.35 % with the joint rule of commit 7f322d1 on the same files
+     - +0.151 ns slice; top +0.143 ns (sign-off)
+     - 0
+     - +0.056 ns slice; top +0.045 ns (sign-off)
+     - 0
+     - 0 at both levels
+     - top 985,315 um2
+     - 14-make-signoff.rst
