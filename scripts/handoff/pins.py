@@ -232,7 +232,7 @@ def main():
     if not taps:
         fail("no supply pins in the database")
     width, spacing, enclosure = cut_rule(args.tech_lef, args.via)
-    per_cut = dc_limit(args.tech_lef, args.via) * width * width * EM_FRACTION   # mA a cut, as grid_margin reads it
+    per_cut = dc_limit(args.tech_lef, args.via) * width * width * EM_FRACTION   # mA a cut, read per square micron
     per_um = dc_limit(args.tech_lef, args.rail) * EM_FRACTION                   # mA per um of rail width
 
     rows = []
@@ -245,8 +245,8 @@ def main():
         expected = watts / volts
         if abs(sum(currents) - expected) > TAP_BALANCE * expected:
             fail(f"{net} taps feed {sum(currents) * 1e3:.2f} mA, the IR run {expected * 1e3:.2f} mA")
-        notes.append(f".. {net}: {sum(currents) * 1e3 * POWER_SCALE:.2f} mA at {POWER_SCALE} x "
-                     f"of {watts * 1e3:.3f} mW at {volts} V\n")
+        notes.append(f".. {net}: {sum(currents) * 1e3 * POWER_SCALE:.2f} mA at {POWER_SCALE} x, "
+                     f"the IR run's report giving {watts:g} W at {volts} V\n")
         for tap, current in zip(mine, currents):
             scaled = current * 1e3 * POWER_SCALE
             box = tap["box"]
@@ -254,7 +254,7 @@ def main():
                           cuts_that_fit(box, width, spacing, enclosure)))
             rows.append([
                 f"``{net}``", tap["edge"], f"{(box[0] + box[2]) / 2:,.2f}", f"{box[1]:,.2f} to {box[3]:,.2f}",
-                f"{scaled:.1f}", str(math.ceil(scaled / per_cut)), f"{scaled / per_um:.1f}"])
+                f"{scaled:.1f}", str(math.ceil(scaled / per_cut)), f"{math.ceil(scaled / per_um * 10) / 10:.1f}"])
             print(f"taps: {net} {tap['edge']} x {(box[0] + box[2]) / 2:.2f} um, {scaled:.2f} mA at {POWER_SCALE} x")
     if len(outlines) != 1:
         fail(f"the taps differ in layer, size or {args.via} room: {sorted(outlines)}")
