@@ -462,16 +462,17 @@ prints around it (``FIGURE search_start_ns`` and ``search_end_ns``, about
 4 us), while the capture bus carries a random 288-bit word in every cycle.
 Both levels' ``[power]`` sections name that window, and every IR and
 electromigration figure rests on the power of its own level over it. The
-slice then takes 25.66 mW at the typical corner (14.69 mW over the whole
-run), and its grid drops 1.32 mV on VDD and 1.44 mV on VSS at 1.25 times
+slice then takes 25.67 mW at the typical corner (14.69 mW over the whole
+run), and its grid drops 1.32 mV on VDD and 1.46 mV on VSS at 1.25 times
 that (``make grid-margin-slice``). The top's figure counts each slice with
-the power of the slice's own sign-off run. The top rebuilt with wider
-supply underpasses (build/top9a, runs/12) takes 160.42 mW over the window in
-its sign-off, and both levels together drop 0.672% on VDD and 0.640% on VSS
-at 1.25 times (``make grid-margin`` on the two sign-off runs named in the
-release note). The worst electromigration figures there are TopMetal1 at
-50.0% and Metal5 at 47.9% of the LEF DC limit, and TopVia1 at 15.7% a cut,
-against the aim of 70%.
+the power of the slice's own sign-off run. The top with the wider supply
+underpasses of runs/12, as ``make signoff`` rebuilds it, takes 159.55 mW
+over the window in its sign-off, and both levels together drop 0.661% on
+VDD and 0.615% on VSS at 1.25 times (``make grid-margin`` on the two
+sign-off runs named in the release note, runs/14-grid-margin.txt). The
+worst electromigration figures there are TopMetal1 at 50.08%, Metal1 at
+49.35% and Metal5 at 47.85% of the LEF DC limit, and TopVia1 at 15.79% a
+cut, against the aim of 70%.
 
 The first power estimate is about 120 mW at the typical corner, which is
 100 mA on each rail at 1.2 V. It splits as follows (estimate):

@@ -12,9 +12,10 @@ These notes give what the chip must provide at the block's boundary and what
 it gets back.
 
 Both levels are signed off (release note). Every table below was generated
-by ``make handoff`` from the top's signed-off database,
-``build/top/results/ihp-sg13g2/tse_top/eco2/6_final.odb`` of the work folder
-``build/top9a``, with its sign-off run in ``build/signoff/tse_top``.
+by ``make handoff`` from the top's database
+``build/top/results/ihp-sg13g2/tse_top/eco2/6_final.odb`` of a clean
+checkout after ``make signoff`` at commit 7f322d1, with its sign-off run in
+``build/signoff/tse_top`` (runs/14).
 
 Outline
 -------
@@ -72,8 +73,11 @@ and the control ports sit in the centre channels between the slices, where
 both clock trees have their roots. Positions run along the edge, in y on the
 west and east edges and in x on the north and south edges.
 
-* Pins on the west and east edges are 0.72 x 0.2 um on Metal3 at a pitch of
-  0.42 um or more. Three ``cap_in`` bits (43, 58 and 81) are on Metal5.
+* Pins on the west and east edges are 0.72 x 0.2 um on Metal3 and Metal5 at
+  a pitch of 0.42 um or more on each layer. Metal5 carries the scan ports
+  of the chains through ``u_slice2`` (west) and ``u_slice1`` (east), four
+  ``cap_in`` bits (7, 78, 82 and 85) and five ``cap_out`` bits (64, 66, 80,
+  83 and 86).
 * Pins on the north and south edges are 0.2 x 0.72 um on Metal2 and Metal4 at
   a pitch of 0.48 um or more on each layer.
 
@@ -327,55 +331,55 @@ insertion behind its clock pin.
    * - ``tse_top``
      - ``clk_core``
      - func slow
-     - 0.802
-     - 3.025
-     - 2.223
+     - 0.858
+     - 2.945
+     - 2.087
    * - ``tse_top``
      - ``pclk``
      - func slow
-     - 1.850
-     - 2.300
-     - 0.450
+     - 1.720
+     - 1.965
+     - 0.245
    * - ``tse_top``
      - ``clk_core``
      - func typ
-     - 0.569
-     - 1.992
-     - 1.423
+     - 0.606
+     - 1.987
+     - 1.381
    * - ``tse_top``
      - ``pclk``
      - func typ
-     - 1.214
-     - 1.521
-     - 0.307
+     - 1.120
+     - 1.293
+     - 0.172
    * - ``tse_top``
      - ``clk_core``
      - func fast
-     - 0.431
-     - 1.387
-     - 0.955
+     - 0.459
+     - 1.410
+     - 0.951
    * - ``tse_top``
      - ``pclk``
      - func fast
-     - 0.852
-     - 1.074
-     - 0.222
+     - 0.795
+     - 0.895
+     - 0.101
    * - ``tse_slice``
      - ``clk_core``
      - slow
-     - 1.227
+     - 1.228
      - 1.615
-     - 0.388
+     - 0.387
    * - ``tse_slice``
      - ``clk_core``
      - typ
-     - 0.819
+     - 0.820
      - 1.079
-     - 0.259
+     - 0.258
    * - ``tse_slice``
      - ``clk_core``
      - fast
-     - 0.582
+     - 0.583
      - 0.760
      - 0.178
 
@@ -817,7 +821,7 @@ TopMetal2 rail lands through TopVia2. The block has no TopMetal2 of its own.
 The current of each tap is read from sign-off's static IR run of
 ``build/signoff/tse_top``, in which all ten taps were ideal sources, and
 scaled to 1.25 times the power of the peak-workload search. The block drew
-160.42 mW at 1.2 V in that run, each slice at 25.66 mW, which is 167.1 mA
+159.55 mW at 1.2 V in that run, each slice at 25.67 mW, which is 166.2 mA
 on each rail at 1.25 times. The landing
 is sized against 70% of the technology LEF's DC limits, which gives
 5.67 mA for a TopVia2 cut and 11.2 mA for each micron of TopMetal2 width.
@@ -839,81 +843,81 @@ tap as listed.
      - north
      - 579.36
      - 2,237.96 to 2,251.96
-     - 31.1
+     - 31.2
      - 6
      - 2.8
    * - ``VDD``
      - north
      - 1,738.08
      - 2,237.96 to 2,251.96
-     - 21.5
+     - 21.4
      - 4
-     - 1.9
+     - 2.0
    * - ``VDD``
      - north
      - 2,896.80
      - 2,237.96 to 2,251.96
-     - 26.5
+     - 26.2
      - 5
      - 2.4
    * - ``VDD``
      - south
      - 869.04
      - 31.20 to 45.20
-     - 48.1
+     - 48.2
      - 9
-     - 4.3
+     - 4.4
    * - ``VDD``
      - south
      - 2,607.12
      - 31.20 to 45.20
-     - 39.8
-     - 8
-     - 3.6
+     - 39.2
+     - 7
+     - 3.5
    * - ``VSS``
      - north
      - 579.36
      - 2,211.46 to 2,225.46
-     - 36.9
+     - 37.0
      - 7
-     - 3.3
+     - 3.4
    * - ``VSS``
      - north
      - 1,738.08
      - 2,211.46 to 2,225.46
-     - 30.6
+     - 30.5
      - 6
-     - 2.7
+     - 2.8
    * - ``VSS``
      - north
      - 2,896.80
      - 2,211.46 to 2,225.46
-     - 30.8
+     - 30.3
      - 6
-     - 2.7
+     - 2.8
    * - ``VSS``
      - south
      - 869.04
      - 4.70 to 18.70
      - 37.5
      - 7
-     - 3.3
+     - 3.4
    * - ``VSS``
      - south
      - 2,607.12
      - 4.70 to 18.70
-     - 31.3
+     - 30.9
      - 6
      - 2.8
 
 * At 1.25 times the peak-workload power the block's static drop, both
-  levels added, is 0.672% on VDD and 0.640% on VSS against a budget of 2%
+  levels added, is 0.661% on VDD and 0.615% on VSS against a budget of 2%
   per rail (``build/handoff/grid/grid_margin.txt`` on the two sign-off runs
   above). The chip's rail drop comes on top of it.
 * Electromigration stays under the block's aim of 70% of the LEF limit
-  everywhere: the worst segments are TopMetal1 at 50.0%, Metal5 under the
-  supply bars at 47.9% and Metal1 rails at 44.9%, and the TopVia1 arrays
-  next to the taps carry at most 15.7% a cut.
+  everywhere. The worst segments are TopMetal1 at 50.08%, the Metal1
+  rails at 49.35% and Metal5 under the supply bars at 47.85%, and the
+  TopVia1 arrays next to the taps carry at most 15.79% a cut.
 * ``build/handoff/grid/tse_top_VDD_drop.png`` and ``tse_top_VSS_drop.png``
   map the top's own drop.
 
@@ -1024,12 +1028,10 @@ The target stops on any of the following.
 Open items
 ----------
 
-* ``make signoff`` has not run in one piece from a clean checkout; the
-  views were built from databases made stage by stage with the committed
-  flow.
-* The top's clock tree misses its skew and reach aims (0.651 ns of
-  ``clk_core`` skew at the slow corner) after three attempts (runs/12,
-  runs/13). The views above carry the tree as
+* The top's clock tree misses its skew and reach aims (0.473 ns of
+  ``clk_core`` skew over the top's flops at the slow corner, and 16
+  ``clk_core`` and 511 ``pclk`` flops over 150 um from their driver) after
+  three attempts (runs/12, runs/13). The views above carry the tree as
   built, so the insertion figures in Clocks hold for it.
 * The top's DRC runs the kit's main rules only, as sign-off does at a release
   of over 10,000 cells.

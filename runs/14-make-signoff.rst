@@ -387,3 +387,68 @@ wire and is still measured on the pin's width at its middle. The solver's
 source was not read. ``make handoff`` on the fourth run's databases, from
 the same clone moved to commit 7f322d1, passed every step (grid, pins,
 chains, GDS readback, manifest) in 3.7 minutes.
+
+Fifth run: commit 7f322d1
+-------------------------
+
+Started 22:38:17 on a fresh clone with the grid-margin rule of commit
+7f322d1, beside the fourth run's last hour. ``make signoff`` ended with
+``MAKE_RC=0`` after 140 minutes (``real 140m3s``): both levels signed off
+and every own check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (times from the results' dates)
+     - result
+   * - slice to the abstract (23:19)
+     - slice ``eco2/6_final.odb`` equal to the fourth run's (sha256
+       762fd1db...)
+   * - slice sign-off, 23:57
+     - SIGNOFF PASS, 30 checks; every figure equal to the fourth run's but
+       the bench's run time
+   * - top GDS (23:55), ECO round 1 (00:11), round 2 (00:34)
+     - top ``eco2/6_final.odb`` equal to the fourth run's (sha256
+       8baf10e4...)
+   * - top sign-off, 00:48
+     - SIGNOFF PASS, 31 checks, ``record`` 22 of 22: setup +0.143226 ns
+       slow, hold +0.045237 ns fast, 159.546 mW, IR 5.28 mV
+   * - own checks (``make signoff-own``), 00:58
+     - all pass (table below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - result
+   * - ``fourstate``
+     - FOURSTATE PASS
+   * - floorplan, slice and top
+     - every item passes (pin sides, channels 39.84 um, orientations,
+       ``clk_core`` 8.16 um clear)
+   * - scan chains
+     - slice 473 to 474 flops (0.2 %); top own chains 446 to 459 (2.8 %),
+       all 50 chains 5.9 %, 32 of 32 slice chains reach the top's ports
+   * - scan shift
+     - slice 8 chains and whole chip 50 chains, seeds 1 and 2 pass
+   * - clock tree, slow corner
+     - ``clk_core`` 0.473 ns over 5,499 flops, 0.769 ns with the slices'
+       own insertion; ``pclk`` 0.235 ns; 16 ``clk_core`` and 511 ``pclk``
+       flops over 150 um (aims missed, reported)
+   * - flat timing
+     - setup +0.143 ns ``clk_core``, +0.293 ns ``pclk`` slow; hold
+       +0.052 ns ``clk_core``, +0.081 ns ``pclk`` fast
+   * - grid margin at 1.25 x
+     - IR 0.661 % VDD, 0.615 % VSS; worst TopMetal1 50.08 %, Metal1
+       49.35 %, Metal5 47.85 %, TopVia1 15.79 %; PASS
+
+After the run, from the same clone moved to commit 0d7acc1 (documents and
+the tap table's rounding only), the release bar ran on its databases, each
+with its own ``--out``:
+
+- ``signoff run signoff/tse_slice.toml --release -j 4 --out
+  build/release/tse_slice``: SIGNOFF PASS, 30 checks, ``record`` 21 of 21,
+  in 8 minutes.
+- ``signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8 --out
+  build/release/tse_top``: SIGNOFF PASS, 31 checks, ``record`` 22 of 22, release bar passed, in 17 minutes.
+- ``make handoff``: the GDS readback (four slices and three SRAM kinds placed), the grid margin, pin and chain steps passed, and the manifest, at commit 0d7acc1, lists 72 files and finds all 15 inputs as sign-off read them (4 minutes).

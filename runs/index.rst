@@ -390,3 +390,13 @@ where the run stopped before global or detailed routing.
      - 0 at both levels
      - top 985,315 um2
      - 14-make-signoff.rst
+   * - make signoff, fifth run (commit 7f322d1, fresh clone, 140 min)
+     - both
+     - slice SIGNOFF PASS, 30 checks; top eco2 SIGNOFF PASS, 31 checks; every own check passes; release bar PASS at both levels
+     - +0.151 ns slice; top +0.143 ns (sign-off)
+     - 0
+     - +0.056 ns slice; top +0.045 ns (sign-off)
+     - 0
+     - 0 at both levels
+     - top 985,315 um2
+     - 14-make-signoff.rst

@@ -8,7 +8,7 @@ the blocks that may hold matching records, newest first. It is built in IHP
 SG13G2 at 133.33 MHz as one top level, `tse_top`, with four copies of the
 hardened slice `tse_slice`, each holding four SRAMs.
 
-![The rebuilt top after its second ECO round (build/top9a), routing hidden: the four slices, the two spine SRAMs and the spine's units told apart by colour](runs/tse_top_units.png)
+![The top from the one-piece run's second ECO round, routing hidden: the four slices, the two spine SRAMs and the spine's units told apart by colour](runs/tse_top_units.png)
 
 The specification is in `doc/` (`interface.rst` for the ports and registers,
 `plan.rst` for the structure, then clocking, floorplan, integration, the
@@ -16,63 +16,58 @@ design review and the release note).
 
 ## Release 1.0
 
-Release 1.0 is commit 13b9301: the table's rows other than the one-piece
-run give its figures, from the databases below. Both levels are signed
-off: `signoff run` gives SIGNOFF PASS at `tse_slice` (30 checks) and at
-`tse_top` (30 checks, setup +0.194 ns slow, hold +0.048 ns fast), and the
-project's own checks pass (flat timing, grid margin at 1.25 times the
-peak-search power, scan balance and shift, clock-tree figures, floorplan
-checks, four-state reset). The top is the rebuild of runs/12 (build/top9a):
-its supply underpasses were widened and its second ECO round closed the
-last setup path. The release bar (`signoff run --release`) passes at both levels, and
-`make handoff` builds every view from the two sign-off runs, with its GDS
-readback, grid, pin and chain steps passing and its manifest written.
+Release 1.0 is the layout that `make signoff` rebuilds at commit 7f322d1;
+the commits after it change only documents, run records and the hand-off's
+tap table. Both levels are signed off. One `make signoff` in a fresh clone
+at that commit, with `build/` an empty link under /var/cache, rebuilt both
+levels to GDS with their ECO rounds in 140 minutes and gave SIGNOFF PASS
+at `tse_slice` (30 checks) and at `tse_top` (31 checks, the record among
+them), and every own check passed: four-state reset, both floorplan
+checks, scan chains and shift at both levels, clock-tree figures, flat
+timing and the grid margin at 1.25 times the peak-search power (runs/14,
+fifth run). The release bar (`signoff run --release`) passes at both
+levels on that run's databases, and `make handoff` builds every view from
+them. `signoff/pending` is empty.
 
-What is not yet done: `make signoff` has not yet given SIGNOFF PASS at
-both levels in one piece from a clean checkout (runs/14). Its third run
-(commit 13b9301, 224 min) signed the slice off with the second run's
-figures to the digit, and showed why build/slice is another layout (its
-ECO rounds were made with an older `eco.tcl`). Its top failed seven checks
-because the clock fanout guard gave two buffers the names of their nets,
-which Yosys refuses and the SPEF reader misreads; the guard now names them
-apart (commit bee5b1b). Renamed on the routed top by `make top-names`, the
-same layout gives SIGNOFF PASS at `tse_top` (30 checks, setup +0.143 ns,
-hold +0.045 ns, 159.55 mW), the release bar passes at both levels, and the
-own checks pass except `make grid-margin`, which reads 83.5 % of the DC
-limit on one Metal1 finger of a VSS pin (limit 70 %). The commits after
-13b9301 renew `runs/signoff.csv` from that layout, so build/top9a no
-longer matches the record at this README's commit; `make signoff` now
-rebuilds the same slice, and a top whose ECO rounds read the two renamed
-nets' wires, which was not yet run. The top's clock tree misses its aims (skew 0.651 ns
-against 0.35 ns on build/top9a, 0.473 ns on the third run's top) after
-three attempts (runs/12, runs/13). See Open items.
+Still open: the top's clock tree misses its aims (skew under 0.35 ns, no
+flop over 150 um from its driver) after three attempts; `clk_core` skew is
+0.473 ns over the top's flops at the slow corner, with 16 `clk_core` and
+511 `pclk` flops over 150 um. Sign-off's timing and clock checks include
+the tree as built and pass. The grid-margin check reads a cell's supply
+pin as the metal carries it since commit 7f322d1 (doc/floorplan.rst,
+Electromigration); read as before, the top's worst Metal1 figure was
+83.5 % of the DC limit at one finger against the aim of 70 %. See Open
+items.
+
+Figures below come from the fifth `make signoff` run (commit 7f322d1)
+unless the row says otherwise.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| search of [0,1023], one block in four a candidate | at most 530 cycles | 526 cycles | top sign-off, bench `test=workload`, commit ed08d9a | met |
+| search of [0,1023], one block in four a candidate | at most 530 cycles | 526 cycles | top sign-off, bench `test=workload` | met |
 | the same search with a link over a full chain | at most 530 cycles | 524 cycles | the same run | met |
 | search that level 1 prunes entirely | at most 100 cycles | 77 cycles | the same run | met |
-| bench, both levels | every run passes | top 16 of 16 items, slice 15 of 15 | top sign-off (commit ed08d9a), slice `--release` run (commit d2c5bb0) | met |
+| bench, both levels | every run passes | top 16 of 16 items, slice 15 of 15 | both sign-off runs | met |
 | coverage, both levels | 90 % of lines and branches | 100 % and 100 % at both levels | the same runs | met |
-| mutants, top level | 26 of 30, 14 of 20 in control | 86.7 % and 90 % (26 of 30, 18 of 20) | top sign-off, commit ed08d9a | met, survivors in its report and runs/10 |
-| mutants, slice level | 26 of 30, 14 of 20 in control | 93.3 % and 85 % | slice `--release` run | met |
-| four-state reset simulation | no unknown control output after reset | pass; fails on a broken copy | `make fourstate` in `make signoff-own`, commit 89e6aca | met |
-| slice sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.290 ns slow, hold +0.055 ns fast, DRC with the extra rules, LVS, die 1,315,469 um2 (goal 1,315,500), power 25.66 mW over the peak-workload search | `signoff run signoff/tse_slice.toml --release -j 4 --out build/release/tse_slice`, commit d2c5bb0 (slice files as at dc66eb0) | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.194 ns slow, hold +0.048 ns fast, DRC (the kit's main rules), LVS, antenna, clocks, crossings, levels | `signoff run signoff/tse_top.toml -D variant=eco2 -j 12 --record` on the rebuilt top's second ECO round (build/top9a), commit ed08d9a; runs/12 | met |
+| mutants, top level | 26 of 30, 14 of 20 in control | 86.7 % and 90 % (26 of 30, 18 of 20) | top sign-off | met, survivors in its report and runs/10 |
+| mutants, slice level | 26 of 30, 14 of 20 in control | 93.3 % and 85 % (28 of 30, 17 of 20) | slice sign-off | met |
+| four-state reset simulation | no unknown control output after reset | pass; fails on a broken copy | `make fourstate` in `make signoff-own` | met |
+| slice sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.151 ns slow, hold +0.056 ns fast, DRC with the extra rules, LVS, die 1,315,469 um2 (goal 1,315,500), power 25.67 mW over the peak-workload search | `signoff run signoff/tse_slice.toml -j 4` in `make signoff` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +0.143 ns slow, hold +0.045 ns fast, DRC (the kit's main rules), LVS, antenna, clocks, crossings, levels, record 22 of 22 | `signoff run signoff/tse_top.toml -D variant=eco2 -j 12` in `make signoff` | met |
 | top DRC, LVS, antenna, clocks, crossings, electrical | pass | DRC 3 of 3 (the kit's main rules; the extra rules left out as at a release), LVS 11 of 11, antenna 1 of 1, clocks 16 of 16, crossings 10 of 10 with RANGE and LINK qualified, electrical 19 of 19 | the same run | met |
-| top power and IR at the peak-workload search | reported, IR within 2 % | 160.42 mW with each slice at 25.66 mW; IR 5.39 mV (0.45 %) | the same run | met |
-| static IR drop at 1.25 x the peak-search power, both levels added | 2 % per rail | 0.672 % VDD, 0.640 % VSS (slice 1.06 and top 5.39 mV on VDD at 1 x) | `make grid-margin` in `make signoff-own` on the two sign-off runs, commit 89e6aca | met |
-| electromigration at 1.25 x the peak-search power | under 70 % of the LEF DC limit | top worst: TopMetal1 50.0 %, Metal5 47.9 %, Metal1 44.9 %, TopVia1 15.7 %; slice worst 22.75 % | the same step; runs/12 for the via reading | met |
-| die area goals | slice at most 1,315,500 um2, top at most 7,844,600 um2 | 1,315,469 and 7,844,511 um2 | the slice's `--release` run and the top sign-off | met |
+| top power and IR at the peak-workload search | reported, IR within 2 % | 159.55 mW with each slice at 25.67 mW; IR 5.28 mV (0.44 %) | the same run | met |
+| static IR drop at 1.25 x the peak-search power, both levels added | 2 % per rail | 0.661 % VDD, 0.615 % VSS (slice 1.06 and top 5.28 mV on VDD at 1 x) | `make grid-margin` in `make signoff-own` | met |
+| electromigration at 1.25 x the peak-search power | under 70 % of the LEF DC limit | top worst: TopMetal1 50.08 %, Metal1 49.35 %, Metal5 47.85 %, TopVia1 15.79 %; slice worst 18.53 % | the same step; runs/12 for the via reading, runs/14 for a cell's pin | met |
+| die area goals | slice at most 1,315,500 um2, top at most 7,844,600 um2 | 1,315,469 and 7,844,511 um2 | both sign-off runs | met |
 | planned size | stated from the first synthesis | about 13,000 cells a slice and 33,000 for the top's own logic at ten terms (doc/plan.rst, Size); 72,202 cells over all levels | top sign-off, `all_levels_cells` | stated |
-| flat timing across the hierarchy | no negative slack | setup +0.194 ns `clk_core`, +0.326 ns `pclk` slow; hold +0.052 ns `clk_core`, +0.061 ns `pclk` fast | `make flat-timing` in `make signoff-own`, commit 89e6aca | met |
-| scan chains balanced, top | within 10 % | own chains 446 to 459 flops (2.8 %), slice chains 473 to 474, all 50 chains 5.9 % | `make scan-chains-top`, build/top9a second ECO round | met |
-| scan shift simulation | every chain returns its pattern | slice 8 of 8, whole chip 50 of 50 | `make scan-shift-slice scan-shift-top`, build/top9a | met |
-| top floorplan and pin plan | scan ports on the west and east edges, `clk_core` alone with 8 um clear | all items pass | `make top-check-floorplan` on build/top9a | met |
-| clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver | `clk_core` skew 0.651 ns over 5,499 top flops, `pclk` 0.472 ns; 592 `pclk` and 61 `clk_core` registers over 150 um. A clock gate per 150 um of the spine left 1 and 9 registers over 150 um at the tree stage but stopped in routing (runs/13) | `make clock-tree` in `make signoff-own`, build/top9a; trials at commit 6740422 | **missed** after three attempts (aims; the check reports) |
+| flat timing across the hierarchy | no negative slack | setup +0.143 ns `clk_core`, +0.293 ns `pclk` slow; hold +0.052 ns `clk_core`, +0.081 ns `pclk` fast | `make flat-timing` in `make signoff-own` | met |
+| scan chains balanced, top | within 10 % | own chains 446 to 459 flops (2.8 %), slice chains 473 to 474, all 50 chains 5.9 % | `make scan-chains-top` in `make signoff-own` | met |
+| scan shift simulation | every chain returns its pattern | slice 8 of 8, whole chip 50 of 50, two seeds each | `make scan-shift-slice scan-shift-top` in `make signoff-own` | met |
+| top floorplan and pin plan | scan ports on the west and east edges, `clk_core` alone with 8 um clear | all items pass | `make top-check-floorplan` in `make signoff-own` | met |
+| clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver | `clk_core` skew 0.473 ns over 5,499 top flops, `pclk` 0.235 ns; 16 `clk_core` and 511 `pclk` flops over 150 um. A clock gate per 150 um of the spine left 1 and 9 registers over 150 um at the tree stage but stopped in routing (runs/13) | `make clock-tree` in `make signoff-own`; trials at commit 6740422 | **missed** after three attempts (aims; the check reports) |
 | channels between slices | at most 40 um | 39.84 um | `make top-check-floorplan` | met |
-| release bar, both levels | `signoff run --release` passes | slice PASS; top PASS, 31 checks, `record` within 2 % of `runs/signoff.csv` | slice: `--release -j 4 --out build/release/tse_slice` (commit d2c5bb0); top: `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8 --out build/release/tse_top`, commit 89e6aca | met |
-| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | first run stopped in the top's floorplan (fixed in commit 7b5c505); second run: top failed `electrical` (a clock root drove 16 buffers) and `record`. Third run, 224 min: slice SIGNOFF PASS, 30 checks (setup +0.151 ns slow, hold +0.056 ns fast, 25.67 mW); top SIGNOFF FAIL, 22 passed, on the fanout guard's names (seven checks) and `record`. The same top with the names changed (`make top-names`, variant eco2n): SIGNOFF PASS, 30 checks, setup +0.143 ns, hold +0.045 ns, 159.55 mW, IR 0.44 %; release bar PASS at both levels (top 31 checks); own checks pass but `grid-margin` (top VSS Metal1 83.5 % of the DC limit at 1.25 x, limit 70 %); flat timing +0.143 ns setup, +0.052 ns hold | fresh clones at commits 5d79b67, 7b5c505 and 13b9301, `build/` an empty link under /var/cache; sign-off of eco2n with `--record`, commit 3635922; runs/14 | **open** |
+| release bar, both levels | `signoff run --release` passes | slice SIGNOFF PASS, 30 checks, record 21 of 21; top SIGNOFF PASS, 31 checks, record 22 of 22 | `signoff run signoff/tse_slice.toml --release -j 4 --out build/release/tse_slice` and `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8 --out build/release/tse_top` on the fifth run's databases (clone at commit 0d7acc1, layout files as at 7f322d1) | met |
+| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | fifth run, 140 min: slice SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks; every own check passes. The fourth run (commit 47c6ac9) built the same databases byte for byte and stopped at the grid margin's former reading of a cell's pin; runs one to three failed on a `make -j` race, a clock root's fanout and the fanout guard's names | fresh clones at commits 5d79b67, 7b5c505, 13b9301, 47c6ac9 and 7f322d1, `build/` an empty link under /var/cache; runs/14 | met |
 
 ## RTL freeze
 
@@ -119,39 +114,12 @@ had no locked limits beside it, so its `lock` check was not applicable.
 
 ## Open items
 
-- `make signoff` has not given SIGNOFF PASS at both levels in one piece
-  from a clean checkout (runs/14). The first run stopped on a `make -j`
-  race in the flow's sub-make (fixed, commit 7b5c505); the second failed
-  the top's `electrical` check on a clock root with 16 loads (a fanout
-  guard after the tree followed, commit bed46dc). The third (commit
-  13b9301) signed the slice off and failed the top on the guard's names:
-  each new buffer had its net's name, so Yosys refused the final netlist
-  (`rtl`, `equiv`, `structure`, `crossings`, `gatesim`, `power`, `ir`) and
-  the SPEF reader took `NET:25` for an instance pin (`parasitics`); the
-  ECO rounds had read those nets without wires too. The guard now names
-  buffer and net apart (commit bee5b1b). The renamed layout (`make
-  top-names`) passes sign-off and the release bar at both levels, and
-  its record is now `runs/signoff.csv`. A fourth run at the
-  current commit has not been made: it will build its top with the new
-  names from the tree on, so its ECO rounds read those two nets' wires
-  and its figures may move within the record's 2 %.
-- On that layout `make grid-margin` fails: the top's VSS Metal1 reads
-  83.5 % of the DC limit at 1.25 x (limit 70 %) on one 0.26 um finger of
-  `wire26348`'s VSS pin (`sg13g2_buf_4` repeating `u_sb_hi.read_data[12]`,
-  58.6 fF, 0.64 uW in sign-off's power). The current file has no rail
-  resistor where that finger covers the rail, and the 0.17 mA that enters
-  the finger leaves by the cell's second finger: the rail's own current,
-  fed by a via stack 0.15 um away, crosses the cell through its pin node
-  in the solver's model, and the check divides it by the finger's width
-  (on the 0.44 um rail it would read 49 %). This was read from the current
-  file, not from the solver's source (runs/14). The check stands as
-  written, the item is open, and `make handoff` stops at its grid step on
-  that layout.
-- The clock tree misses its aims after three attempts. On build/top9a `clk_core` has
-  0.651 ns of skew over its 5,499 top flops at the slow corner and the four
-  slice clock pins spread from 1.161 to 1.653 ns; 592 `pclk` and 61
-  `clk_core` registers lie over 150 um from their driver. The far registers
-  hang from gates with few registers spread along the spine (the APB
+- The clock tree misses its aims after three attempts. On the fifth
+  one-piece run's top `clk_core` has 0.473 ns of skew over its 5,499 top
+  flops at the slow corner, and 0.769 ns with the slices' own insertion
+  added at their clock pins; 511 `pclk` and 16 `clk_core` flops lie over
+  150 um from their driver (build/top9a had 0.651 ns, 592 and 61). The
+  far registers hang from gates with few registers spread along the spine (the APB
   table's 32 words, the term registers, the ten mask gates). A placement
   region per word stopped global placement (RSZ-2008), drawing each word to
   0.1 of its spread left global routing in overflow (runs/12), and a clone
@@ -164,13 +132,23 @@ had no locked limits beside it, so its `lock` check was not applicable.
   trial (port regions, delay balancing, cluster sizes) brought `clk_core`
   under 0.5 ns at the tree stage. The options stay at 0 in
   `flow/top/config.mk`. Sign-off's timing and its clock-slew check include
-  the tree as built, and both pass. The third one-piece run's top reads
-  0.473 ns for `clk_core` and 0.235 ns for `pclk`, with 511 `pclk` and 16
-  `clk_core` flops over 150 um (`make clock-tree` on variant eco2n).
+  the tree as built, and both pass.
+- The grid-margin check's reading of a cell's supply pin changed in commit
+  7f322d1. Where a pin covers the Metal1 rail, the solver's current file
+  has no rail resistor and sends the rail's current through the pin's
+  node by way of a finger, and the check had divided it by the finger's
+  0.26 um: 83.5 % of the DC limit at one VSS pin of the top
+  (`wire26348`), above the aim of 70 %. It now divides the cell's own
+  current (its sign-off power over the supply) by the finger and the
+  whole current by the 0.44 um rail, which reads 49.35 % there. `make
+  grid-margin-joint-bad` shows the new rule failing on a finger at 1 W a
+  cell. The rule rests on reading the current files, not the solver's
+  source (runs/14).
 - The second ECO round's setup repair stops near +0.1 ns of its own
   estimate whatever its margin (+0.097 ns against the 0.2 ns asked for);
   sign-off then read +0.194 ns on build/top9a and -0.044 ns on build/top8
-  from the same placement. The closing margin rests on the round's reroute.
+  from the same placement, and +0.143 ns on the one-piece run's top. The
+  closing margin rests on the round's reroute.
 - The top's DRC runs the kit's main rules, as sign-off does at a release
   over 10,000 cells; the slice ran the extra rules as well.
 - Mutant survivors of both levels are listed in their sign-off reports and
