@@ -14,8 +14,9 @@ rounds, and gave SIGNOFF PASS at ``tse_slice`` (30 checks) and at
 ``tse_top`` (31 checks, the record among them), and the project's own
 checks passed (runs/14, fifth run). The release bar (``signoff run
 --release``) passes at both levels on that run's databases. The commits
-after 7f322d1 change only documents and run records, so ``make signoff``
-at the release's commit rebuilds the same layout.
+after 7f322d1 change only documents, run records and the rounding of the
+hand-off's tap table, so ``make signoff`` at the release's commit rebuilds
+the same layout.
 
 Identification
 --------------
@@ -41,15 +42,20 @@ Identification
      - ``signoff run signoff/tse_slice.toml --release -j 4 --out
        build/release/tse_slice``: SIGNOFF PASS, 30 checks, ``record`` 21 of
        21. ``signoff run signoff/tse_top.toml -D variant=eco2 --release -j 8
-       --out build/release/tse_top``: SIGNOFF PASS, 31 checks, ``record`` 22 of 22, release bar passed.
+       --out build/release/tse_top``: SIGNOFF PASS, 31 checks, ``record``
+       22 of 22, release bar passed.
 
-The fourth run (commit 47c6ac9) built the same slice database to the byte
-and the same figures at both levels; it stopped at the grid-margin check,
-whose reading of a cell's supply pin changed in commit 7f322d1 (below).
+The fourth run (commit 47c6ac9) built both databases to the byte and the
+same sign-off figures. It stopped at the grid-margin check, whose reading
+of a cell's supply pin changed in commit 7f322d1 (below).
 
 The hand-off is built with ``make handoff`` from ``build/signoff/tse_top``
 and ``build/signoff/tse_slice`` with ``HANDOFF_VERDICTS`` at its default,
-PASS. The GDS readback (four slices and three SRAM kinds placed), the grid margin, pin and chain steps passed, and the manifest, at commit 0d7acc1, lists 72 files and finds all 15 inputs as sign-off read them (4 minutes).
+PASS. The GDS readback (four slices and three SRAM kinds placed), the
+grid margin, pin and chain steps passed, and the manifest, at commit
+0d7acc1, lists 72 files and finds all 15 inputs as sign-off read them.
+``make handoff-readback-bad`` still sees the readback fail on a copy
+without a slice layout.
 
 Sign-off
 --------
@@ -73,8 +79,9 @@ Sign-off
      - +32.65 ns and +0.056 ns
      - +20.29 ns and +0.045 ns
    * - DRC violations
-     - 0, main and extra rules
-     - 0, main rules
+     - 0 of 862 rules, main and extra, in the sign-off run (the release
+       run ran the 590 main rules)
+     - 0 of the 590 main rules
    * - power over the peak-workload search
      - 25.67 mW
      - 159.55 mW, each slice at 25.67 mW
