@@ -108,7 +108,7 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 The test command is `make ci`. It runs the bench, coverage and mutants at
 both levels through `signoff`, the slice flow to placement, the floorplan check and its
 failing case, the top synthesis, and `signoff run --early` on both levels.
-`.ci/run` in a fresh clone with an empty HOME at commit 47c6ac9 passed 7 of
+`.ci/run` in a fresh clone with an empty HOME at commit fbee6e2 passed 7 of
 7 steps in 13 minutes (coverage is part of it since RTL freeze); that clone
 had no locked limits beside it, so its `lock` check was not applicable.
 
