@@ -25,6 +25,8 @@ include tests/scan/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/floorplan.mk
+include eco/eco.mk
+include eco/checks.mk
 
 # SIGN-OFF
 signoff-function:

@@ -393,6 +393,12 @@ apply after ``presetn``.
      - RW
      - 0
      - [1:0] ``LINK``, [4] ``LINK_EN``
+   * - 0x01C
+     - ``RESULT``
+     - RO
+     - 0
+     - [10:0] ``CANDIDATES``, [31:16] ``CYCLES`` (release 1.1; reads 0 in
+       release 1.0)
    * - 0x100 + 0x20 t
      - ``TERM_ADDR_LO``
      - RW
@@ -459,6 +465,57 @@ Term registers exist for ``t < NUM_TERMS`` and table words for
 ``CAPTURE`` is a copy of the core's index status taken through a handshake,
 so it is consistent but may lag the core by up to about 500 ns. ``VALID`` is 0
 while the index is empty. ``WRAPPED`` is ``VALID and OLDEST > NEWEST``.
+
+Search result
+~~~~~~~~~~~~~
+
+``RESULT`` is present from release 1.1. It describes the last search whose
+end was reported to pclk, and changes on the same ``pclk`` edge on which
+``BUSY`` clears for that search.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - ``CANDIDATES``
+     - candidate beats taken in the search, the end beat not counted (0 to
+       1,024)
+   * - ``CYCLES``
+     - ``clk_core`` rising edges from the edge that takes the synchronized
+       START to the edge that takes the end beat, both counted, saturating
+       at 65,535
+
+The edge that takes the synchronized START is the fourth ``clk_core`` rising
+edge after the ``pclk`` rising edge that samples the setup phase of the
+accepted START write (three synchronizer stages and an edge detect). A search
+whose stream is held back by ``cand_ready`` can run past 65,535 cycles, and
+``CYCLES`` then reads 65,535. An aborted search is counted in the same way
+when its end is reported.
+
+The core keeps its copy of the word from the end beat until the next START
+is taken, and no reset clears that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect on ``RESULT``
+   * - ``presetn``
+     - returns to 0; a search aborted by it reports no end, so ``RESULT``
+       stays 0 until a later search ends
+   * - ``rst_core_n`` during a search
+     - unchanged; the search stops without an end beat and reports no end
+   * - ``rst_core_n`` after the end beat, before ``BUSY`` clears
+     - takes the search's word if ``rst_core_n`` falls on or after the
+       second ``pclk`` rising edge that follows the ``clk_core`` edge that
+       took the end beat; falling earlier, it cancels the report, ``BUSY``
+       is cleared by the reset and ``RESULT`` is unchanged
+   * - both resets
+     - returns to 0
+
+``RESULT`` never holds a mix of two searches. It reads normally in the first
+cycle after either reset has been released.
 
 Commands and refusals
 ~~~~~~~~~~~~~~~~~~~~~

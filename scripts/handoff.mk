@@ -1,7 +1,20 @@
 # HAND-OFF
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-HANDOFF_DIR := $(HANDOFF_ROOT)/build/handoff
-HANDOFF_TEST := $(HANDOFF_ROOT)/build/handoff-test
+
+# RELEASES
+# 1.0 is the top that make signoff closes. 1.1 adds the RESULT register by
+# an ECO on that routed top, in the flow variant eco1, and reads its package
+# from the patched sources that the variant was built from.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_TOP_VARIANT_1.0 = $(TOP_FINAL_VARIANT)
+HANDOFF_TOP_VARIANT_1.1 = eco1
+HANDOFF_TOP_RUN_1.0 = tse_top
+HANDOFF_TOP_RUN_1.1 = tse_top_eco1
+HANDOFF_TOP_PACKAGE_1.0 = rtl/tse_pkg.sv
+HANDOFF_TOP_PACKAGE_1.1 = build/eco1/src/rtl/tse_pkg.sv
+
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff/$(HANDOFF_RELEASE)
+HANDOFF_TEST ?= $(HANDOFF_ROOT)/build/handoff-test/$(HANDOFF_RELEASE)
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/scripts/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_OPENROAD := openroad -exit -no_splash -threads 2
@@ -17,10 +30,11 @@ HANDOFF_PYTHON_DB := openroad -python -exit -no_splash -threads 2
 HANDOFF_SLICE_ODB ?= $(HANDOFF_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/eco2/6_final.odb
 HANDOFF_SLICE_GDS ?= $(HANDOFF_SLICE_ODB:.odb=.gds)
 HANDOFF_SLICE_VIEWS ?= $(HANDOFF_ROOT)/build/slice/abstract
-HANDOFF_TOP_ODB ?= $(HANDOFF_ROOT)/build/top/results/ihp-sg13g2/tse_top/$(TOP_FINAL_VARIANT)/6_final.odb
+HANDOFF_TOP_ODB ?= $(HANDOFF_ROOT)/build/top/results/ihp-sg13g2/tse_top/$(HANDOFF_TOP_VARIANT_$(HANDOFF_RELEASE))/6_final.odb
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_ODB:.odb=.gds)
 HANDOFF_SLICE_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/tse_slice
-HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/tse_top
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/$(HANDOFF_TOP_RUN_$(HANDOFF_RELEASE))
+HANDOFF_TOP_PACKAGE ?= $(HANDOFF_TOP_PACKAGE_$(HANDOFF_RELEASE))
 HANDOFF_SLICE_SPEF_DIR ?= $(HANDOFF_SLICE_SIGNOFF)/parasitics
 HANDOFF_TOP_SPEF_DIR ?= $(HANDOFF_TOP_SIGNOFF)/parasitics
 HANDOFF_COMMIT ?= HEAD
@@ -66,23 +80,31 @@ HANDOFF_TOP_INPUTS = \
     $(HANDOFF_SLICE_VIEWS)/$(view)=$(HANDOFF_SLICE)/$(view)) \
   constraints/tse_top_func.sdc=$(HANDOFF_TOP)/constraints/tse_top_func.sdc \
   constraints/tse_top_shift.sdc=$(HANDOFF_TOP)/constraints/tse_top_shift.sdc \
-  rtl/tse_pkg.sv=$(HANDOFF_TOP)/rtl/tse_pkg.sv
+  $(HANDOFF_TOP_PACKAGE)=$(HANDOFF_TOP)/rtl/tse_pkg.sv
 
 # The manifest holds the sources (1) or the hand-off copies (2) against the
 # records. A project file's source is its version at HANDOFF_COMMIT.
 handoff_pick = $(if $(filter 2,$(2)),$(3),$(if $(filter constraints/% rtl/%,$(1)),$(HANDOFF_SOURCE)/$(1),$(HANDOFF_ROOT)/$(1)))
+HANDOFF_TOP_PACKAGE_SOURCE = $(call handoff_pick,$(HANDOFF_TOP_PACKAGE),1)
+HANDOFF_TOP_RTL = $(patsubst %/,%,$(dir $(HANDOFF_TOP_PACKAGE_SOURCE)))
 handoff_inputs = $(foreach pair,$(HANDOFF_$(2)_INPUTS),--input $(1) \
   $(call handoff_key,$(word 1,$(subst =, ,$(pair)))) \
   $(call handoff_pick,$(call handoff_key,$(word 1,$(subst =, ,$(pair)))),$(3),$(word 2,$(subst =, ,$(pair)))))
 handoff_manifest = python3 $(HANDOFF_SCRIPTS)/manifest.py --root $(HANDOFF_ROOT) --handoff $(HANDOFF_DIR) \
+  --release $(HANDOFF_RELEASE) \
   --commit-file $(HANDOFF_SOURCE)/commit.txt --verdicts $(HANDOFF_VERDICTS) \
   --level tse_slice $(HANDOFF_SLICE_SIGNOFF) --level tse_top $(HANDOFF_TOP_SIGNOFF) \
   $(call handoff_inputs,tse_slice,SLICE,$(1)) $(call handoff_inputs,tse_top,TOP,$(1))
 
 # WHOLE HAND-OFF
 # Every run starts from an empty folder, so that the manifest lists nothing
-# from an earlier database.
+# from an earlier database. The release is checked first because an empty
+# one would name the folder of every release.
+handoff_release_known = test -n "$(HANDOFF_TOP_VARIANT_$(HANDOFF_RELEASE))" || \
+  { echo "handoff: HANDOFF_RELEASE must be 1.0 or 1.1, not '$(HANDOFF_RELEASE)'"; exit 1; }
+
 handoff:
+	@$(handoff_release_known)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_SOURCE)
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory handoff-copy
@@ -96,6 +118,7 @@ handoff:
 
 # Verdicts and inputs before anything is copied
 handoff-check:
+	@$(handoff_release_known)
 	rm -rf $(HANDOFF_SOURCE) && mkdir -p $(HANDOFF_SOURCE)
 	git -C $(HANDOFF_ROOT) rev-parse --verify "$(HANDOFF_COMMIT)^{commit}" > $(HANDOFF_SOURCE)/commit.txt
 	git -C $(HANDOFF_ROOT) archive $$(cat $(HANDOFF_SOURCE)/commit.txt) constraints rtl | tar -x -C $(HANDOFF_SOURCE)
@@ -124,7 +147,7 @@ handoff-copy:
 	  $(HANDOFF_SOURCE)/constraints/tse_slice_shift.sdc $(HANDOFF_SLICE)/constraints/
 	cp $(HANDOFF_SOURCE)/constraints/tse_top.sdc $(HANDOFF_SOURCE)/constraints/tse_top_func.sdc \
 	  $(HANDOFF_SOURCE)/constraints/tse_top_shift.sdc $(HANDOFF_TOP)/constraints/
-	cp $(HANDOFF_SOURCE)/rtl/tse_pkg.sv $(HANDOFF_TOP)/rtl/
+	cp $(HANDOFF_TOP_PACKAGE_SOURCE) $(HANDOFF_TOP)/rtl/tse_pkg.sv
 
 # The slice LEF, obstructions aside, must be the one that the hand-off's
 # slice database gives. Its Liberty views are held to the top's sign-off
@@ -261,9 +284,9 @@ handoff-notes:
 	  --label "$(call handoff_key,$(HANDOFF_TOP_ODB)) and $(call handoff_key,$(HANDOFF_TOP_SIGNOFF))/ir" \
 	  > $(HANDOFF_LOGS)/pins.log 2>&1; \
 	  status=$$?; grep -v "^\[" $(HANDOFF_LOGS)/pins.log; exit $$status
-	@test -d $(HANDOFF_SOURCE)/rtl || { echo "handoff-notes: run make handoff-check first"; exit 1; }
+	@test -d $(HANDOFF_TOP_RTL) || { echo "handoff-notes: no $(HANDOFF_TOP_RTL), run make handoff-check first"; exit 1; }
 	cd $(HANDOFF_ROOT) && $(HANDOFF_PYTHON_DB) scripts/scan_chains.py $(HANDOFF_TOP)/tse_top.odb \
-	  --slice $(HANDOFF_SLICE)/tse_slice.odb --package $(HANDOFF_TOP)/rtl/tse_pkg.sv --rtl $(HANDOFF_SOURCE)/rtl \
+	  --slice $(HANDOFF_SLICE)/tse_slice.odb --package $(HANDOFF_TOP)/rtl/tse_pkg.sv --rtl $(HANDOFF_TOP_RTL) \
 	  --json $(HANDOFF_NOTES)/chains.json > $(HANDOFF_LOGS)/chains.log 2>&1; \
 	  status=$$?; grep "^FAIL\|failed\|passed" $(HANDOFF_LOGS)/chains.log; exit $$status
 	python3 $(HANDOFF_SCRIPTS)/chains.py $(HANDOFF_NOTES)/chains.json --pins $(HANDOFF_NOTES)/pins.csv \

@@ -60,6 +60,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True, help="the repository")
     parser.add_argument("--handoff", required=True)
+    parser.add_argument("--release", help="the release that the hand-off carries")
     parser.add_argument("--commit-file", required=True, help="holds the commit that the constraints came from")
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("NAME", "SIGNOFF"))
     parser.add_argument("--verdicts", nargs="+", default=["PASS"])
@@ -138,6 +139,7 @@ def main():
     head = git(root, "rev-parse", "HEAD")
     dirty = bool(git(root, "status", "--porcelain"))
     record = {
+        "release": args.release,
         "commit": head + (" dirty" if dirty else ""),
         "constraints_commit": Path(args.commit_file).read_text().strip(),
         "signoff": {level: {key: value for key, value in run.items() if key != "inputs"}
