@@ -44,6 +44,8 @@ ci:
 # Rebuilds both levels from the sources to GDS, the ECO rounds and the
 # extractions that they read included, runs the sign-off command at each
 # level and then the project's own checks, and stops at the first failure.
+# Release 1.1 follows: the patched copy's synthesis, the ECO stage on the
+# 1.0 routed top, its sign-off and the own checks on its database.
 # It takes hours and runs outside CI. The slice's sign-off runs beside the
 # top's layout, since the top's levels and power checks read its result.
 # TOP_CLOSURE is the top's last ECO round (top-eco or top-eco2), and its flow
@@ -55,8 +57,11 @@ signoff: clean
 	$(MAKE) --no-print-directory slice-eco2
 	$(MAKE) --no-print-directory slice-abstract
 	$(MAKE) --no-print-directory -j 2 signoff-slice top-build
-	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory -j 2 signoff-top eco-synth
 	$(MAKE) --no-print-directory signoff-own
+	$(MAKE) --no-print-directory top-eco1
+	$(MAKE) --no-print-directory signoff-eco1
+	$(MAKE) --no-print-directory eco1-own
 
 top-build:
 	$(MAKE) --no-print-directory top-synth

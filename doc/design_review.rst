@@ -235,3 +235,78 @@ Found while the floorplan and clocking notes were derived.
      - ``test=workload``, ``test=links`` and ``test=wrap`` (ranges and links
        changed between searches), and the ``crossings`` check with the
        crossing listed as ``qualified``
+
+Release 1.1 ECO (RESULT register)
+---------------------------------
+
+The plan's section for the RESULT register, made as an ECO on the released
+top, was reviewed in the same way before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Adding 0x01C changes the 27 ``apb_rdata`` registers, whose fan-in
+       after synthesis is the whole read multiplexer over about 2,200
+       register bits. Gate names differ between two syntheses, so copying
+       those cones would swap about 1,100 gates and strip the wires of every
+       register output along the spine.
+     - high
+     - Only the new registers' own cones are copied (``eco/cone.py``). Since
+       0x01C reads 0 in release 1.0, the read path is one AND-OR gate ahead
+       of each of the 27 ``apb_rdata`` registers, which ORs in ``RESULT`` on
+       a read of 0x01C.
+     - the equivalence check of ``signoff/tse_top_eco1.toml`` against the
+       patched netlist, and its targets on cells added and nets rerouted
+   * - E2
+     - The new registers do not fit on the released clock leaves, which are
+       built to the kit's fanout of 8, and one clock gate for the 27 pclk
+       registers would drive 27 sinks. Added leaf buffers then break the
+       frozen clock tree.
+     - high
+     - Each group of up to 8 new registers gets a leaf buffer of its own,
+       driven from the net above the nearest ungated leaf with room. The
+       core counters sit on the ungated ``clk_core`` tree and no register
+       takes a port as its clock. The leaves are listed under the frozen
+       table's exceptions.
+     - the electrical, clocks and frozen checks of the ECO's sign-off, and
+       ``make clock-tree`` on both databases (``make eco1-own``,
+       ``make eco1-compare``)
+   * - E3
+     - A core reset just after the end beat zeroes ``RESULT``. The end beat
+       is taken and the toggle flips, ``rst_core_n`` falls two pclk edges
+       later and clears the held word before pclk takes it, so ``BUSY``
+       clears with ``RESULT`` 0 or a mix of two searches.
+     - high
+     - The held word has no reset and is cleared only when the next START
+       is taken. The interface specification (Search result) states when a
+       core reset cancels the report.
+     - ``test=core_reset`` (a core reset at every pclk edge offset from the
+       end beat to ``BUSY`` clearing), ``test=apb_reset`` and
+       ``test=both_resets``, each with a ``RESULT`` read in the first
+       transfer after every reset
+   * - E4
+     - ``make signoff`` never builds or signs off release 1.1, so a clean
+       checkout runs the 1.0 steps only.
+     - high
+     - ``make signoff`` keeps the 1.0 steps, then builds the ECO database,
+       runs ``signoff/tse_top_eco1.toml`` and the project's own checks on
+       the ECO database.
+     - one ``make signoff`` from a clean checkout with SIGNOFF PASS at
+       ``tse_slice``, ``tse_top`` and ``tse_top_eco1``
+   * - E5
+     - ``CYCLES`` cannot equal the bench's ``search_cycles``, which counts
+       from the end of the START access phase. A pclk period holds two or
+       three core edges, so one search prints N or N+1.
+     - low
+     - ``CYCLES`` is defined in core edges, from the edge that takes the
+       synchronized START to the edge that takes the end beat. The bench
+       predicts it from the core edges that it counts.
+     - every bench run that reads ``RESULT`` after a search, and
+       ``test=backpressure``, whose held-back stream saturates ``CYCLES``

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Lists the registers that the patched netlist adds and their own fan-in cones, as ECO edits.
-
-usage: cone.py PATCHED.v RELEASED.v LIBERTY OUT.tcl [--skip REGISTER ...]
-
-Registers are matched by name, up to Yosys's "$" suffix. Every input of a new
-register is traced back through combinational cells until it reaches a port,
-an old register or a constant; the cells passed on the way are the cone. The
-result is a Tcl file of eco_cell calls for the ECO stage: each cell with its
-master and a reference for every pin's net.
-"""
+"""usage: cone.py PATCHED.v RELEASED.v LIBERTY OUT.tcl"""
 import argparse
 import re
 import sys
@@ -79,8 +70,6 @@ def main():
     parser.add_argument("released")
     parser.add_argument("liberty")
     parser.add_argument("out")
-    parser.add_argument("--skip", nargs="*", default=[],
-                        help="new registers whose cones are not copied")
     args = parser.parse_args()
 
     directions = read_directions(args.liberty)
@@ -110,14 +99,13 @@ def main():
     new_registers = sorted(name for name, key in keys.items() if key not in released)
     if not new_registers:
         sys.exit("cone: the patched netlist adds no register")
-    copied = [name for name in new_registers if keys[name] not in args.skip]
-    skipped = sorted(set(keys[name] for name in new_registers) & set(args.skip))
-    if sorted(set(args.skip)) != skipped:
-        sys.exit(f"cone: --skip names {sorted(set(args.skip) - set(skipped))}, which the patch does not add")
+    copied = new_registers
 
     # CONES
-    # A reset net is taken from an old register that shares it, since the
-    # released top buffers its resets into trees.
+    # Each input of a new register is traced back through combinational
+    # cells to a port, an old register or a constant. A reset net is named
+    # by an old register that shares it, since the released top buffers its
+    # resets into trees.
     references = {}
     cone = []
     clocks = {}
@@ -216,8 +204,7 @@ def main():
     for name in cone:
         counts[cells[name][0]] += 1
     registers = sum(1 for name in cone if is_register(cells[name][0]))
-    print(f"cone: {len(copied)} new registers ({len(new_registers) - len(copied)} skipped), "
-          f"{len(cone)} cells in all, {registers} registers")
+    print(f"cone: {len(copied)} new registers, {len(cone)} cells in all, {registers} registers")
     for master in sorted(counts):
         print(f"  {master} {counts[master]}")
     boundary = sorted(set(value for value in references.values() if not value.startswith("new:")))

@@ -19,7 +19,7 @@ TOP_RELEASED_RESULTS ?= $(TOP_WORK)/results/ihp-sg13g2/tse_top/$(TOP_FINAL_VARIA
 TOP_RELEASED_SPEF ?= $(ECO_ROOT)/build/signoff/tse_top/parasitics
 TOP_ECO1_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/tse_top/eco1
 
-.PHONY: eco-source eco-bench eco-synth eco-cone top-eco1 signoff-eco1 signoff-eco1-function
+.PHONY: eco-source eco-bench eco-synth eco-cone top-eco1 signoff-eco1 signoff-eco1-function eco1-picture
 
 # PATCHED COPY
 eco-source:
@@ -62,3 +62,15 @@ signoff-eco1:
 
 signoff-eco1-function: eco-source
 	signoff run signoff/tse_top_eco1.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-ci/tse_top_eco1
+
+# PICTURE
+# The legend's colours are those of OpenROAD's highlight groups 0 to 2, as
+# in the picture of the spine's units.
+eco1-picture:
+	ECO_ODB=$(TOP_ECO1_RESULTS)/6_final.odb ECO_PICTURE=$(ECO_WORK)/eco1_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 4 -gui -exit -no_splash $(ECO_ROOT)/eco/top/picture.tcl
+	convert $(ECO_WORK)/eco1_full.png -resize 900x $(ECO_WORK)/eco1_small.png
+	bash $(ECO_ROOT)/flow/top/picture_legend.sh $(ECO_WORK)/eco1_legend.png \
+	  "ECO cells:#51f708" "new registers:#f7f709" "apb_rdata:#5df7a2"
+	convert $(ECO_WORK)/eco1_small.png $(ECO_WORK)/eco1_legend.png -append -colors 64 PNG8:$(ECO_WORK)/tse_top_eco1.png
+	@echo "eco1-picture: $(ECO_WORK)/tse_top_eco1.png"

@@ -22,6 +22,41 @@ workload = "test=workload"
 from_ns = "search_start_ns"
 to_ns = "search_end_ns"
 
+# The 1.0 routed top as the ECO found it. Everything that the ECO adds or
+# takes away is named below:
+# - eco1_*: the copied cones, the read path's AND-OR gates and decode, the
+#   leaf clock buffers and their nets, the constant cells, the buffers that
+#   keep released nets within the fanout limit and those added by repair
+# - u_search_ctrl.result_* and u_apb_regs.result_q*: the new registers,
+#   named as in the patched netlist, which are sinks of the new leaves
+# - FILLER_*: fill cells, taken out and placed again around the new cells
+[frozen]
+start = "build/$work/results/ihp-sg13g2/tse_top/eco2/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco1_*", "u_search_ctrl.result_*", "u_apb_regs.result_q*", "FILLER_*"]
+reason = "the RESULT register's cells, clock leaves, constants, fanout buffers and repair buffers are added by the ECO, and fill is placed again around them"
+
+# ECO size targets, from the patch before the first run: 184 cells in the
+# copied cones (56 registers), 32 in the read path, 27 constants, 8 leaf
+# clock buffers and up to 5 fanout buffers make 256, with 15 % for repair.
+# Nets: one for each new cell's output and about 110 released nets that gain
+# or lose a pin (scan, reset, scan enable, clock and apb_rdata nets).
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
+
 [files]
 synth = "build/eco1/synth/results/ihp-sg13g2/tse_top/base/1_2_yosys.v"
 odb = "build/$work/results/ihp-sg13g2/tse_top/$variant/6_final.odb"

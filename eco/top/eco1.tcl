@@ -168,11 +168,12 @@ puts "eco1: [llength $new_cells] cells copied, [llength $new_registers] of them 
 # READ PATH
 # 0x01C read 0 in release 1.0, so each apb_rdata bit takes RESULT through one
 # AND-OR gate ahead of its flop on a read of that address.
-set select_high [eco_cell eco1_read_high sg13g2_nor4_1 {A port:apb_addr[11] B port:apb_addr[10] C port:apb_addr[9] D port:apb_addr[8] Y new:eco1_read_high}]
-set select_middle [eco_cell eco1_read_middle sg13g2_nor4_1 {A port:apb_addr[7] B port:apb_addr[6] C port:apb_addr[5] D port:apb_enable Y new:eco1_read_middle}]
-set select_low [eco_cell eco1_read_low sg13g2_and4_1 {A port:apb_addr[4] B port:apb_addr[3] C port:apb_addr[2] D new:eco1_read_high X new:eco1_read_low}]
-set select_access [eco_cell eco1_read_access sg13g2_nor2b_1 {A port:apb_write B_N port:apb_sel Y new:eco1_read_access}]
-set select [eco_cell eco1_read_select sg13g2_and3_1 {A new:eco1_read_low B new:eco1_read_middle C new:eco1_read_access X new:eco1_read_result}]
+# A netlist can't give a cell and a net one name, so the nets end in _net.
+eco_cell eco1_read_high sg13g2_nor4_1 {A port:apb_addr[11] B port:apb_addr[10] C port:apb_addr[9] D port:apb_addr[8] Y new:eco1_read_high_net}
+eco_cell eco1_read_middle sg13g2_nor4_1 {A port:apb_addr[7] B port:apb_addr[6] C port:apb_addr[5] D port:apb_enable Y new:eco1_read_middle_net}
+eco_cell eco1_read_low sg13g2_and4_1 {A port:apb_addr[4] B port:apb_addr[3] C port:apb_addr[2] D new:eco1_read_high_net X new:eco1_read_low_net}
+eco_cell eco1_read_access sg13g2_nor2b_1 {A port:apb_write B_N port:apb_sel Y new:eco1_read_access_net}
+eco_cell eco1_read_select sg13g2_and3_1 {A new:eco1_read_low_net B new:eco1_read_middle_net C new:eco1_read_access_net X new:eco1_read_result}
 
 set read_bits 0
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31} {
@@ -269,6 +270,14 @@ proc legalize {} {
 }
 
 place_new $new_cells
+
+# An AND-OR gate sits at its apb_rdata register, so that the read
+# multiplexer's wire to the register keeps its length and the gate drives
+# only the short stub to D.
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31} {
+  set gate [$block findInst eco1_read_or_$bit]
+  $gate setLocation {*}[[dict get $registers "u_apb_regs.apb_rdata\[$bit\]"] getLocation]
+}
 legalize
 
 # NEAREST NET WITH ROOM
@@ -380,9 +389,11 @@ foreach inst $new_registers {
 puts "eco1: $ties constant pins tied"
 
 # CLOCK LEAVES
-# Each clock's new registers are cut into groups of at most 8 along the
-# spine, and each group gets a leaf buffer of its own, driven from the net
-# above the nearest ungated leaf of the same clock that has room.
+# Each clock's new registers are taken from the west in groups of at most 8
+# within 150 um of the group's first register, and each group gets a leaf
+# buffer of its own, driven from the net above the nearest ungated leaf of the same clock
+# that has room. A register far from the others gets a leaf to itself
+# rather than a long clock wire, which cost hold margin on its scan input.
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -438,12 +449,27 @@ foreach clock {clk_core pclk} {
       lappend members [list $iterm $x $y]
     }
   }
-  set members [lsort -integer -index 1 $members]
-  set groups [expr {([llength $members] + 7) / 8}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set first [expr {$group * [llength $members] / $groups}]
-    set last [expr {($group + 1) * [llength $members] / $groups - 1}]
-    set part [lrange $members $first $last]
+  set remaining [lsort -integer -index 1 $members]
+  set parts {}
+  while {[llength $remaining] > 0} {
+    set seed [lrange [lindex $remaining 0] 1 2]
+    set ranked {}
+    foreach member $remaining {
+      lappend ranked [list [distance $seed [lrange $member 1 2]] $member]
+    }
+    set part {}
+    set rest {}
+    foreach entry [lsort -integer -index 0 $ranked] {
+      if {[llength $part] < 8 && [lindex $entry 0] <= 150 * $dbu} {
+        lappend part [lindex $entry 1]
+      } else {
+        lappend rest [lindex $entry 1]
+      }
+    }
+    lappend parts $part
+    set remaining [lsort -integer -index 1 $rest]
+  }
+  foreach part $parts {
     set x 0
     set y 0
     foreach member $part {
@@ -489,8 +515,8 @@ legalize
 
 # SCAN CHAINS
 # The top's own chains are traced from their ports, and each new register
-# goes in ahead of the nearest register of its clock on the shortest chain
-# of that clock.
+# goes in on the shortest chain of its clock, between the two neighbours
+# nearest to it.
 # The clock port behind a register, through buffers and clock gates
 proc clock_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -579,7 +605,16 @@ foreach inst $new_registers {
     if {[dict get $chain_clock $chain] ne $clock || [dict get $chain_length $chain] != $fewest} {
       continue
     }
-    set reach [distance [center $inst] [center $member]]
+    set source "NULL"
+    foreach iterm [[[$member findITerm SCD] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "NULL"} {
+      continue
+    }
+    set reach [expr {[distance [center $inst] [center $member]] + [distance [center $inst] [center $source]]}]
     if {$best eq "NULL" || $reach < $best_distance} {
       set best $member
       set best_distance $reach
