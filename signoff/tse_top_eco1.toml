@@ -29,21 +29,23 @@ to_ns = "search_end_ns"
 #   keep released nets within the fanout limit and those added by repair
 # - u_search_ctrl.result_* and u_apb_regs.result_q*: the new registers,
 #   named as in the patched netlist, which are sinks of the new leaves
-# - FILLER_*: fill cells, taken out and placed again around the new cells
+# Fill is taken out and placed again around the new cells, which the check
+# does not count as a change.
 [frozen]
 start = "build/$work/results/ihp-sg13g2/tse_top/eco2/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*", "u_search_ctrl.result_*", "u_apb_regs.result_q*", "FILLER_*"]
-reason = "the RESULT register's cells, clock leaves, constants, fanout buffers and repair buffers are added by the ECO, and fill is placed again around them"
+except = ["eco1_*", "u_search_ctrl.result_*", "u_apb_regs.result_q*"]
+reason = "the RESULT register's cells, clock leaves, constants, fanout buffers and repair buffers are added by the ECO"
 
-# ECO size targets, from the patch before the first run: 184 cells in the
-# copied cones (56 registers), 32 in the read path, 27 constants, 8 leaf
-# clock buffers and up to 5 fanout buffers make 256, with 15 % for repair.
-# Nets: one for each new cell's output and about 110 released nets that gain
-# or lose a pin (scan, reset, scan enable, clock and apb_rdata nets).
+# ECO size targets, from the patch and the stage's steps: 184 cells in the
+# copied cones (56 registers), 32 in the read path, 27 constants, at least
+# 8 leaf clock buffers, up to 5 fanout buffers and up to 56 scan delay cells
+# make at most 312, with 10 % for repair. Nets: one for each new cell's
+# output and about 130 released nets that gain or lose a pin (scan, reset,
+# scan enable, clock and apb_rdata nets).
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 345
 
 [[goal]]
 figure = "cells_moved"
@@ -55,7 +57,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 450
+max = 500
 
 [files]
 synth = "build/eco1/synth/results/ihp-sg13g2/tse_top/base/1_2_yosys.v"

@@ -630,6 +630,41 @@ foreach inst $new_registers {
 }
 puts "eco1: chain lengths with the new registers: $chain_length"
 
+# SCAN HOLD
+# A new register that takes its scan input from a released one gets a delay
+# cell ahead of SCD. Its leaf can come later than the released register's
+# own, and an ECO database without these cells missed hold by 0.045 ns at the
+# fast corner from survive[532], on a gated leaf, to result_cycles[14],
+# which repair here did not see on placement estimates. Shift runs at 40 ns,
+# so the delay costs nothing there.
+set delays 0
+foreach inst $new_registers {
+  set scd [$inst findITerm SCD]
+  set source "NULL"
+  foreach iterm [[$scd getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq "NULL" || [dict exists $is_new $source]} {
+    continue
+  }
+  set index [incr delays]
+  set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] eco1_scan_delay_$index]
+  set delay_net [odb::dbNet_create $block eco1_scan_delay_net_$index]
+  [$delay findITerm A] connect [$scd getNet]
+  $scd disconnect
+  $scd connect $delay_net
+  [$delay findITerm X] connect $delay_net
+  lassign [center $inst] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  lappend new_cells $delay
+  dict set is_new $delay 1
+  dict set new_nets eco1_scan_delay_net_$index $delay_net
+}
+puts "eco1: $delays scan inputs take a delay cell"
+
 # RELEASED NETS OVER THE FANOUT LIMIT
 # The new loads of a released net that they would take over 8 sinks move to
 # the nearest net of the same buffer tree with room, through a buffer of
