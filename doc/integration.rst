@@ -11,6 +11,14 @@ them. Its ports and registers are specified in the interface specification.
 These notes give what the chip must provide at the block's boundary and what
 it gets back.
 
+Release 1.1 adds the read-only register ``RESULT`` at 0x01C (interface
+specification, Search result) by an ECO on the routed 1.0 top. The outline,
+the pins and their order, the macros, the supply grid and the port budgets
+are those of release 1.0, so every table below holds for both releases,
+with the exceptions noted under Release 1.1 at the end. ``make handoff``
+builds the 1.1 views under ``build/handoff/1.1`` and, with
+``HANDOFF_RELEASE=1.0``, the 1.0 views under ``build/handoff/1.0``.
+
 Both levels are signed off (release note). Every table below was generated
 by ``make handoff`` from the top's database
 ``build/top/results/ihp-sg13g2/tse_top/eco2/6_final.odb`` of a clean
@@ -936,8 +944,9 @@ Keep-outs
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff`` from the databases
-that sign-off read, and writes ``MANIFEST.json`` with each file's SHA-256,
+``make handoff`` builds every view into ``build/handoff/1.1`` (or, with
+``HANDOFF_RELEASE=1.0``, ``build/handoff/1.0``) from the databases that
+sign-off read, and writes ``MANIFEST.json`` with each file's SHA-256,
 the repository's commit and the sign-off run each level comes from.
 
 .. list-table::
@@ -1051,3 +1060,39 @@ Known limits
 * ``CAPTURE`` may lag the core by up to about 500 ns.
 * After a LOAD the configuration cannot be written again until a search has
   ended or a reset has come.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``RESULT`` at 0x01C, which reads 0 in release 1.0, and
+changes nothing at the ports. Pins, pin order, the outline, the macros and
+the supply grid are those of release 1.0, and the port budgets above hold,
+since the ECO's sign-off times the same constraints and passes them. The
+views below come from ``make handoff`` on the ECO database that was
+signed off at commit b98c4e0 (release note), whose sign-off did not pass,
+so they are for review only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``clk_core`` insertion, func slow, min and max
+     - 0.858 and 2.945 ns
+     - 0.862 and 3.087 ns
+   * - ``clk_core`` insertion, func typ, min and max
+     - 0.606 and 1.987 ns
+     - 0.608 and 2.093 ns
+   * - ``pclk`` insertion, func slow, min and max
+     - 1.720 and 1.965 ns
+     - 1.721 and 1.965 ns
+   * - supply current per rail at 1.25 times the peak-search power
+     - 166.18 mA
+     - 166.75 mA (VDD), 166.78 mA (VSS)
+   * - pins and supply taps
+     - as tabled above
+     - unchanged
+
+The later ``clk_core`` arrivals come from the ECO's new leaf buffers,
+which hang from the nets above released leaves (release note).

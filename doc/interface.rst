@@ -490,8 +490,7 @@ The edge that takes the synchronized START is the fourth ``clk_core`` rising
 edge after the ``pclk`` rising edge that samples the setup phase of the
 accepted START write (three synchronizer stages and an edge detect). A search
 whose stream is held back by ``cand_ready`` can run past 65,535 cycles, and
-``CYCLES`` then reads 65,535. An aborted search is counted in the same way
-when its end is reported.
+``CYCLES`` then reads 65,535.
 
 The core keeps its copy of the word from the end beat until the next START
 is taken, and no reset clears that copy.

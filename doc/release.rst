@@ -1,5 +1,119 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``RESULT`` at 0x01C (interface
+specification, Search result), which gives the candidates and the core
+cycles of the last search, so that the analyzer's software can size its
+candidate buffer and show how selective a search was. Nothing else in the
+function changes, and search time is as in release 1.0 (526 cycles on the
+workload's full search). The pins, their order, the outline, the macros,
+the supply grid and the port budgets are those of release 1.0.
+
+The change was made as an ECO on release 1.0's routed top, which ``make
+signoff`` rebuilds to the byte. The RTL, model and bench changes are the
+patch ``eco/release-1.1.patch``, applied by make to a copy of the sources.
+The ECO stage (``eco/top/eco1.tcl``, ``make top-eco1``) copies the new
+registers and their cones from the patched netlist, adds one AND-OR gate
+ahead of each of the 27 ``apb_rdata`` registers for the read path, gives
+the new registers leaf clock buffers of their own, stitches them into
+their clock's chains and reroutes only the nets that it touched (runs/15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+   * - ECO database
+     - ``build/top/results/ihp-sg13g2/tse_top/eco1/6_final.odb``, built on
+       release 1.0's ``eco2`` database
+   * - sign-off configuration
+     - ``signoff/tse_top_eco1.toml``: the top's locked limits, a frozen
+       table against the 1.0 routed top, equivalence with the patched
+       netlist, the patched bench, mutants and coverage, and the kit's extra
+       DRC rules
+   * - cells added, moved, resized
+     - 302 added (56 registers), none of the released cells moved, resized
+       or removed
+   * - nets rerouted
+     - 439
+
+Release 1.1 is not signed off. ``signoff run signoff/tse_top_eco1.toml
+-D work=top3 -j 6`` on the ECO database built at commit b98c4e0 on the
+fifth one-piece run's 1.0 databases (``build/top3``, sha256
+f752b25ce3be7e27...) ran for 2 h 53 min and passed 30 checks, DRC with
+the kit's main and extra rules (862 rules, no marker) among them. It
+failed ``goals``, since sign-off counted 680 nets rerouted against the 500
+that we set before the run, and ``record``, since the configuration had
+no recorded figures. The first stands in ``signoff/pending``; the figures
+are now recorded. ``signoff run --release`` on the same database failed
+on the same two (29 min). A ``make signoff`` in a fresh clone at commit
+b98c4e0 rebuilt release 1.0 to the byte and the ECO database, which
+rerouted 440 nets there, and was stopped before the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 (ECO database)
+   * - setup slack, ``func``, slow
+     - +0.143 ns
+     - +0.071 ns
+   * - hold slack, ``func``, fast
+     - +0.045 ns
+     - +0.045 ns
+   * - power at the peak-workload search
+     - 159.55 mW
+     - 160.10 mW
+   * - IR drop, VDD
+     - 5.28 mV (0.44 %)
+     - 5.28 mV (0.44 %)
+   * - cell area, wire length
+     - 985,315 um2, 5,410,658 um
+     - 992,089 um2, 5,455,253 um
+   * - mutants, coverage
+     - 26 of 30 and 18 of 20, 100 %
+     - 26 of 30 and 18 of 20, 100 % (patched copy)
+   * - grid margin at 1.25 x, worst electromigration
+     - 0.661 % VDD, 50.08 %
+     - 0.660 % VDD, 50.48 % (top VSS Metal1)
+
+The own checks (``make eco1-own``) pass on the ECO database: the floorplan
+check, scan chains and shift (50 of 50 chains, two seeds), clock-tree
+figures, flat timing and the grid margin. ``make eco1-compare`` gives the
+figures beside release 1.0's (``runs/15-eco1-compare.txt``). ``make
+handoff`` built the 1.1 views (72 files, 15 of 15 inputs as sign-off read
+them) from this database with ``HANDOFF_VERDICTS="PASS FAIL"``, because
+its sign-off is not PASS, so the views are for review, not for release.
+
+Not run for release 1.1: the ECO's sign-off and own checks inside one
+``make signoff``, and any run of the stage as changed after commit
+b98c4e0 (its scan enable candidates ordered by name).
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``RESULT`` at 0x01C, which read 0 in release 1.0.
+- ``clk_core`` and ``pclk`` each have new leaf buffers (6 and 4) for the
+  new registers. They hang from the nets above released leaves, which
+  made some released ``clk_core`` registers later (``cfg_data[4]`` at
+  3.466 ns against 3.310 ns for the latest register in 1.0), so the
+  ``clk_core`` skew over the top's registers grew from 0.473 to 0.629 ns.
+- The 12 ``clk_core`` chains hold 460 or 461 registers and the 6 ``pclk``
+  chains 451 or 452 (446 to 459 before). Scan ports and chain order at the
+  ports are unchanged.
+- Setup slack of ``clk_core`` at the top fell from +0.143 to +0.071 ns on
+  the same released path (``load_word_q[2]`` to ``cfg_data[6]``). Its cells
+  are unchanged, but its data path is 0.065 ns slower on the new
+  extraction beside the ECO's wires, and its clocks arrive about 0.13 ns
+  later at both ends.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands ``tse_top`` to the analyzer's chip team. The block is the
 indexed trace search engine in IHP SG13G2, one top level with four copies of
@@ -19,7 +133,7 @@ hand-off's tap table, so ``make signoff`` at the release's commit rebuilds
 the same layout.
 
 Identification
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,16 +163,17 @@ The fourth run (commit 47c6ac9) built both databases to the byte and the
 same sign-off figures. It stopped at the grid-margin check, whose reading
 of a cell's supply pin changed in commit 7f322d1 (below).
 
-The hand-off is built with ``make handoff`` from ``build/signoff/tse_top``
+The hand-off was built with ``make handoff`` from ``build/signoff/tse_top``
 and ``build/signoff/tse_slice`` with ``HANDOFF_VERDICTS`` at its default,
-PASS. The GDS readback (four slices and three SRAM kinds placed), the
+PASS (since release 1.1, ``make handoff HANDOFF_RELEASE=1.0`` into
+``build/handoff/1.0``). The GDS readback (four slices and three SRAM kinds placed), the
 grid margin, pin and chain steps passed, and the manifest, at commit
 0d7acc1, lists 72 files and finds all 15 inputs as sign-off read them.
 ``make handoff-readback-bad`` still sees the readback fail on a copy
 without a slice layout.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +211,7 @@ Sign-off
      - 3,476.16 x 2,256.66 um
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 All from ``make signoff-own`` inside the same ``make signoff`` run.
 
@@ -127,7 +242,7 @@ All from ``make signoff-own`` inside the same ``make signoff`` run.
        the LEF DC limit (aim 70 %)
 
 Open items at release
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - The clock tree misses its skew and reach aims (above) after three
   attempts (runs/12, runs/13). Sign-off's timing and clock-slew checks
@@ -151,7 +266,7 @@ Open items at release
   now rounded up.
 
 Changes
--------
+~~~~~~~
 
 This is the first release, so there is no earlier hand-off to compare with.
 Release 1.0 was first named at commit 13b9301 on databases built stage by

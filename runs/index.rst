@@ -400,3 +400,63 @@ where the run stopped before global or detailed routing.
      - 0 at both levels
      - top 985,315 um2
      - 14-make-signoff.rst
+   * - ECO 1.1, first database (``make top-eco1`` on the fifth run's 1.0 top, commit 8195436)
+     - tse_top
+     - routed; sign-off's netlist checks stopped (a cell and a net both named ``eco1_read_access``); slack run: setup -0.294 ns (``apb_addr[5]`` to ``apb_rdata[10]``), hold -0.059 ns (scan input of ``result_beat_q``)
+     - -0.294 ns (sign-off slack run)
+     - -0.294 ns
+     - -0.059 ns (sign-off slack run)
+     - 0
+     - 0
+     - -
+     - 15-eco1.rst
+   * - ECO 1.1, second database (commit fff1c8c)
+     - tse_top
+     - sign-off: every check but slack (hold -0.045 ns on the scan input of ``result_cycles[14]``), frozen (an unused exception) and the decks, which were stopped
+     - +0.093 ns (sign-off)
+     - 0
+     - -0.045 ns (sign-off)
+     - 0
+     - 0
+     - -
+     - 15-eco1.rst
+   * - ECO 1.1, third trial (hold repaired to 0.1 ns)
+     - tse_top
+     - stopped before routing: 81 endpoints within the margin, one buffer added
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15-eco1.rst
+   * - ECO 1.1, fourth database (commit b98c4e0, ``build/top3``), sign-off ``-D work=top3 -j 6``, 172 min
+     - tse_top
+     - 30 checks pass, DRC with the extra rules (862 rules, 0 markers, 10,359 s) and LVS among them; ``goals`` FAIL (680 nets rerouted, at most 500) and ``record`` FAIL (no recorded figures); own checks pass
+     - +0.071 ns (sign-off)
+     - 0
+     - +0.045 ns (sign-off)
+     - 0
+     - 0
+     - 992,089 um2
+     - 15-eco1.rst
+   * - the same database, ``--release -j 4``, 29 min
+     - tse_top
+     - FAIL on ``goals`` and ``record``; 30 checks pass
+     - +0.071 ns (sign-off)
+     - 0
+     - +0.045 ns (sign-off)
+     - 0
+     - 0
+     - 992,089 um2
+     - 15-eco1.rst
+   * - make signoff, sixth run (commit b98c4e0, fresh clone), stopped at the ECO's sign-off after about 3 h 10 min
+     - all
+     - slice SIGNOFF PASS, 30 checks; top eco2 SIGNOFF PASS, 31 checks; 1.0 own checks pass, 1.0 databases equal to the byte; ECO database built (440 nets rerouted against 439)
+     - +0.151 ns slice; top +0.143 ns (sign-off)
+     - 0
+     - +0.056 ns slice; top +0.045 ns (sign-off)
+     - 0
+     - 0 at both levels
+     - top 985,315 um2
+     - 15-eco1.rst

@@ -35,6 +35,7 @@ HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_ODB:.odb=.gds)
 HANDOFF_SLICE_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/tse_slice
 HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/$(HANDOFF_TOP_RUN_$(HANDOFF_RELEASE))
 HANDOFF_TOP_PACKAGE ?= $(HANDOFF_TOP_PACKAGE_$(HANDOFF_RELEASE))
+HANDOFF_TOP_RUN = $(HANDOFF_TOP_RUN_$(HANDOFF_RELEASE))
 HANDOFF_SLICE_SPEF_DIR ?= $(HANDOFF_SLICE_SIGNOFF)/parasitics
 HANDOFF_TOP_SPEF_DIR ?= $(HANDOFF_TOP_SIGNOFF)/parasitics
 HANDOFF_COMMIT ?= HEAD
@@ -93,8 +94,8 @@ handoff_inputs = $(foreach pair,$(HANDOFF_$(2)_INPUTS),--input $(1) \
 handoff_manifest = python3 $(HANDOFF_SCRIPTS)/manifest.py --root $(HANDOFF_ROOT) --handoff $(HANDOFF_DIR) \
   --release $(HANDOFF_RELEASE) \
   --commit-file $(HANDOFF_SOURCE)/commit.txt --verdicts $(HANDOFF_VERDICTS) \
-  --level tse_slice $(HANDOFF_SLICE_SIGNOFF) --level tse_top $(HANDOFF_TOP_SIGNOFF) \
-  $(call handoff_inputs,tse_slice,SLICE,$(1)) $(call handoff_inputs,tse_top,TOP,$(1))
+  --level tse_slice $(HANDOFF_SLICE_SIGNOFF) --level $(HANDOFF_TOP_RUN) $(HANDOFF_TOP_SIGNOFF) \
+  $(call handoff_inputs,tse_slice,SLICE,$(1)) $(call handoff_inputs,$(HANDOFF_TOP_RUN),TOP,$(1))
 
 # WHOLE HAND-OFF
 # Every run starts from an empty folder, so that the manifest lists nothing
@@ -299,5 +300,5 @@ handoff-notes:
 # MANIFEST
 handoff-manifest:
 	$(call handoff_manifest,2) --copies $(HANDOFF_COPIES) \
-	  --area slice tse_slice --area top tse_top --area grid tse_slice,tse_top \
-	  --area notes tse_slice,tse_top --area logs tse_slice,tse_top
+	  --area slice tse_slice --area top $(HANDOFF_TOP_RUN) --area grid tse_slice,$(HANDOFF_TOP_RUN) \
+	  --area notes tse_slice,$(HANDOFF_TOP_RUN) --area logs tse_slice,$(HANDOFF_TOP_RUN)

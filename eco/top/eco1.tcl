@@ -346,13 +346,18 @@ proc buffer_tree {net} {
   return $tree
 }
 
-set scan_enable_nets {}
+# By name, since the order of the candidates breaks ties and object handles
+# differ between sessions. This list was once sorted by handle, the one
+# order here that hangs on them, and a one-piece run of the stage on inputs
+# equal to the byte rerouted 440 nets where an earlier run had rerouted 439.
+set scan_enable_nets [dict create]
 foreach inst [dict values $registers] {
   if {![dict exists $is_new $inst] && [$inst findITerm SCE] ne "NULL"} {
-    lappend scan_enable_nets [[$inst findITerm SCE] getNet]
+    set net [[$inst findITerm SCE] getNet]
+    dict set scan_enable_nets [$net getName] $net
   }
 }
-set scan_enable_nets [lsort -unique $scan_enable_nets]
+set scan_enable_nets [lmap name [lsort [dict keys $scan_enable_nets]] {dict get $scan_enable_nets $name}]
 
 set ties 0
 foreach entry $late_pins {

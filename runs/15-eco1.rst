@@ -1,0 +1,213 @@
+Release 1.1 ECO: the RESULT register
+====================================
+
+Release 1.1 adds ``RESULT`` at 0x01C (interface specification, Search
+result) as an ECO on the routed 1.0 top. The patch in ``eco/`` adds 56
+registers: the 16-bit ``CYCLES`` and 11-bit ``CANDIDATES`` counters, a beat
+flag and a counting flag in ``u_search_ctrl`` on ``clk_core``, and the 27-bit
+``RESULT`` register in ``u_apb_regs`` on ``pclk``. ``make top-eco1`` copies
+their cones from the patched netlist (``eco/cone.py``), adds the read path
+as one AND-OR gate ahead of each of the 27 ``apb_rdata`` registers, places
+the new cells beside their logic with every released cell locked, gives
+the new registers leaf clock buffers of their own and stitches them into
+their clock's chains, repairs the new nets, reroutes the nets that the ECO
+touched, fills and writes the GDS (``eco/top/eco1.tcl``).
+
+The trials below ran on the fifth one-piece run's 1.0 databases (runs/14),
+which ``make signoff`` rebuilds to the byte. Each ECO database took about
+30 minutes with 8 threads: 17 for the stage and its reroute, the rest for
+the flow's report and the GDS.
+
+Stops in the stage
+------------------
+
+The first trials stopped inside the stage, each on its own check:
+
+- ``[ERROR ODB-0370] Attempt to disconnect term D of dont_touch instance``:
+  the released cells were made dont_touch before the edits. They now are
+  only for the repair.
+- ``no scan chain of pclk`` and then ``of clk_core``: the chain trace
+  stopped at clock gates and at the hold delay cells that the 1.0 rounds
+  put on scan hops. It now walks through both and finds the 18 own chains
+  of 446 to 459 registers that the scan check reports.
+- ``scan_start has 9 sinks without the new loads``: the counting enable
+  read ``start_wait_q[1]`` (net ``scan_start``), whose net and buffer tree
+  already hold 8 sinks each. The patch now keeps a counting flag of its own
+  (``result_counting_q``, set with the START take and cleared by the end
+  beat), so the cones read only registers with room.
+- ``[ERROR RSZ-3006] Failed to insert buffer before loads``: repair tried
+  to buffer released nets through dont_touch loads. Released nets are now
+  dont_touch too, and repair works on the new nets alone.
+
+First and second ECO databases
+------------------------------
+
+The first routed database stopped sign-off's netlist checks: a decode gate
+and its output net were both named ``eco1_read_access``, which Yosys
+refuses (``Cannot add cell ... a signal with the same name``). Its slack
+run found two misses::
+
+    fail setup/func/slow_1p08V_125C: -0.29389 ns, apb_addr[5] to u_apb_regs.apb_rdata[10]$_DFFE_PN0P_/D
+    fail hold/func/fast_1p32V_m40C: -0.058772 ns, u_search_ctrl.survive[362]$_DFF_P_/Q to u_search_ctrl.result_beat_q$_DFF_PN0_/SCD
+
+The AND-OR gate of bit 10 sat at the mean of its pins, so it drove the
+read multiplexer's 52 fF wire with an ``sg13g2_a21o_1`` (0.476 ns). The
+gates now sit at their registers and the multiplexer's last cell drives
+the wire as in 1.0. The hold miss came from ``result_beat_q``, about 500 um east
+of the other counters on the same leaf, whose clock wire (190 fF) made it
+0.38 ns later than its scan source. Leaves now take up to 8 registers
+within 150 um of the group's first.
+
+The second database passed every check of ``signoff/tse_top_eco1.toml``
+that ran except two. Slack missed hold once, from ``survive[532]`` on the
+gated survive leaf to ``result_cycles[14]/SCD``, by 0.045 ns at the fast
+corner. Frozen failed on the exception ``FILLER_*``, which matched no
+change, since no fill cell counted as one. The run was stopped in its
+DRC. A third trial repaired hold to 0.1 ns on the stage's estimates and
+found 81 endpoints there, all but one of them released and untouchable, and
+still added one buffer. It was stopped. The stage now puts a delay cell
+(``sg13g2_dlygate4sd3_1``) ahead of SCD on each new register whose scan
+input comes from a released register (33 of 56), because shift runs at
+40 ns and the stage can't see this margin on its estimates.
+
+Fourth ECO database
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - cells copied from the patched netlist (56 registers)
+     - 184
+   * - read path: AND-OR gates and address decode
+     - 27 and 5
+   * - constants for the counters' unused resets
+     - 27
+   * - leaf clock buffers (6 ``clk_core``, 4 ``pclk``; 1 to 8 registers each)
+     - 10
+   * - buffers that keep a released net within the fanout limit
+     - 1 (28 loads of ``start_wait_q[0]``)
+   * - scan delay cells
+     - 33
+   * - cells added by repair
+     - 15
+   * - cells added in all (``eco1_cells.txt``)
+     - 302
+   * - released cells moved, resized or removed
+     - 0
+   * - nets rerouted
+     - 439
+
+The new registers joined the shortest chain of their clock: the 12
+``clk_core`` chains went from 458 or 459 registers to 460 or 461, and the 6
+``pclk`` chains from 446 or 447 to 451 or 452.
+
+Sign-off of the fourth database
+-------------------------------
+
+``signoff run signoff/tse_top_eco1.toml -D work=top3 -j 6`` on this
+database (the fourth, built in a work folder of its own beside the fifth
+run's) passed every check that had ended at the time of writing, among
+them equivalence with the patched netlist (6 of 6), frozen (6 of 6, with
+66 clock-tree changes allowed by the exceptions), crossings (11 of 11, the
+``RESULT`` entry qualified), electrical (19 of 19), gatesim (24 of 24),
+LVS (11 of 11) and the mutants. The run took 172 min, 10,359 s of it in
+DRC, whose 862 rules (the kit's main and extra ones) found no marker. It
+failed two checks::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 680 (at most 500)
+    FAIL  record       20 of 21 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+
+The stage unrouted 439 nets, and sign-off counts 241 more whose wires
+differ after the stage's routing and antenna rounds. The target counted
+only the first kind, so it stands missed in ``signoff/pending``. The
+figures were then recorded with ``--record --only``, and ``signoff run
+--release`` on the same database failed on the same two checks in 29 min.
+
+The frozen check's line, with its items and figures from report.json::
+
+    PASS  frozen       6 of 6 items passed, 308 s
+            note: clock_tree: frozen.except allows 66 changes
+    pins 0 changes, pin_order 0 changes, outline 0 changes, placement 0 changes,
+    clock_tree 0 changes, listed 0 frozen.except names that match no change
+    cells_added 302, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 680
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (fifth run)
+     - ECO database
+   * - setup slack, ``func``, slow: ``clk_core`` and ``pclk``
+     - +0.143 and +0.293 ns
+     - +0.071 and +0.173 ns
+   * - hold slack, ``func``, fast: ``clk_core`` and ``pclk``
+     - +0.045 and +0.081 ns
+     - +0.045 and +0.081 ns
+   * - ``clk_core`` insertion over the top's registers, slow (min, max, skew)
+     - 2.836, 3.310, 0.473 ns (5,499 registers)
+     - 2.837, 3.466, 0.629 ns (5,528 registers)
+   * - ``pclk`` insertion, slow (min, max, skew)
+     - 2.119, 2.353, 0.235 ns (2,681 registers)
+     - 2.119, 2.352, 0.233 ns (2,708 registers)
+   * - registers over 150 um from their clock driver
+     - 16 ``clk_core``, 511 ``pclk``
+     - 16 ``clk_core``, 511 ``pclk``
+   * - own chains, all 50 chains
+     - 446 to 459 (2.8 %), 5.9 %
+     - 451 to 461 (2.2 %), 4.9 %
+   * - shift simulation
+     - 50 of 50, two seeds
+     - 50 of 50, two seeds
+   * - IR drop at the peak-workload search, VDD
+     - 5.28 mV (0.44 %)
+     - 5.28 mV (0.44 %)
+
+The setup and hold figures are those of ``make eco1-own``'s flat timing,
+which agree with sign-off's. The ``pclk`` setup loss is the AND-OR gate on
+the read path. The ``clk_core`` loss is on a released path
+(``load_word_q[2]`` to ``cfg_data[6]``) with unchanged cells: its data
+path is 0.065 ns slower on the new extraction beside the ECO's wires and
+its clocks about 0.13 ns later at both ends. The latest ``clk_core``
+register is now ``cfg_data[4]``, a released one, at 3.466 ns. Every new
+leaf hangs from the net above a released leaf (two of them from
+``clknet_6_50_0_clk_core_regs``), and a ``sg13g2_buf_16`` input and the
+parent wire's extension, up to 289 um, load that net; a smaller leaf buffer
+beside the parent's route would load it less, which was not tried.
+
+``runs/15-eco1-compare.txt`` is ``make eco1-compare``'s table of the own
+checks on both databases. ``runs/tse_top_eco1.png`` (``make eco1-picture``)
+shows the spine around the ECO, routing hidden, with the ECO's added cells
+in green and the new registers in yellow. The read path's gates sit on
+their ``apb_rdata`` registers, and ``result_beat_q`` with its own leaf
+lies about 500 um east of the other counters.
+
+.. image:: tse_top_eco1.png
+
+One-piece run
+-------------
+
+``make signoff`` in a fresh clone at commit b98c4e0, ``build/`` an empty
+link under /var/cache, gave SIGNOFF PASS at ``tse_slice`` (30 checks) and
+``tse_top`` (31 checks), passed the 1.0 own checks, and rebuilt both 1.0
+databases to the byte (top 8baf10e4..., slice 762fd1db...). Its ECO stage
+printed the same lines as the fourth database's but one: 440 nets
+rerouted instead of 439, with equal inputs (the cone file and the
+released extraction differ only in a path and a date). The stage's one
+list ordered by object handle, the scan enable candidates whose order
+breaks ties, is now ordered by name. The run could not have passed
+``goals`` or ``record``, so it was stopped at the ECO's sign-off after
+about 3 h 10 min.
+
+Not run or open
+---------------
+
+- One ``make signoff`` with the ECO's steps to its end, and any run of
+  the stage after its scan enable candidates were ordered by name.
+- The ``clk_core`` skew grew from 0.473 to 0.629 ns over the top's
+  registers (above); the smaller leaf buffer beside its parent's route was
+  not tried.
+- The bench checks ``RESULT`` against ``BUSY`` only to within an APB read.

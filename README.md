@@ -14,6 +14,55 @@ The specification is in `doc/` (`interface.rst` for the ports and registers,
 `plan.rst` for the structure, then clocking, floorplan, integration, the
 design review and the release note).
 
+## Release 1.1
+
+Release 1.1 adds one read-only register, `RESULT` at 0x01C (the number of
+candidates and the core cycles of the last search), as an ECO on release
+1.0's routed top. The 1.0 sources and scripts are unchanged: the RTL,
+model and bench changes are the patch `eco/release-1.1.patch`, which
+`make eco-source` applies to a copy in `build/eco1/src`, and
+`make top-eco1` edits the 1.0 top's routed database with
+`eco/top/eco1.tcl` (runs/15). Its sign-off configuration is
+`signoff/tse_top_eco1.toml`, with the top's locked limits, a frozen table
+against the 1.0 routed top, equivalence with the patched netlist and the
+kit's extra DRC rules.
+
+Release 1.1 is not yet signed off by one `make signoff`. The ECO stage at
+commit b98c4e0, run on the fifth one-piece run's 1.0 databases (which
+`make signoff` rebuilds to the byte), gave a database on which
+`signoff run signoff/tse_top_eco1.toml` passed 30 checks, DRC with the
+kit's extra rules (862 rules, 2 h 53 min) and LVS among them, and failed
+two: `goals`, since 680 nets were rerouted against the 500 set before the
+run (now in `signoff/pending`), and `record`, since the configuration had
+no recorded figures yet (they are now in `runs/signoff.csv`). The own
+checks on that database pass (runs/15). A
+`make signoff` in a fresh clone at commit b98c4e0 rebuilt release 1.0 to
+the byte (SIGNOFF PASS at both levels, own checks passing) and built the
+ECO database, which rerouted 440 nets where the earlier run had rerouted
+439. That difference, and the two failures above, ended it before the
+ECO's sign-off had run (stopped after about 3 h 10 min); the stage now orders
+one list by name instead of by object handle (runs/15). Release 1.0 below
+keeps its figures and commit.
+
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| `RESULT` function | the register as specified, reset rules included | bench 16 of 16 items with `RESULT` read after every search in all 12 runs, a core reset at every pclk offset from the end beat to `BUSY` clearing, and `CYCLES` saturated; every run fails on the 1.0 RTL | ECO sign-off `bench`; `make eco-bench` | met |
+| equivalence | the ECO database against the patched RTL's netlist | 6 of 6 items | ECO sign-off `equiv` | met |
+| frozen 1.0 top | pins, pin order, outline, placement and clock tree kept, exceptions listed | 6 of 6 items; 302 cells added (target 345), 0 moved (target 0), 0 resized (target 0), 439 nets rerouted (target 500) | ECO sign-off `frozen` | met |
+| ECO timing | no negative slack in either mode | setup +0.071 ns `clk_core` and +0.173 ns `pclk` slow (1.0: +0.143 and +0.293), hold +0.045 ns fast | ECO sign-off `slack` and `make eco1-own` flat timing | met |
+| search time | at most 530 cycles | 526 cycles | ECO sign-off bench, `test=workload` | met |
+| crossings | `RESULT` qualified by the search-end synchronizer | 11 of 11, the new entry `qualified` | ECO sign-off `crossings` | met |
+| mutants and coverage on the patched copy | 26 of 30, 14 of 20 in control; 90 % | pass (2 of 2 items); 100 % lines and branches | ECO sign-off | met |
+| DRC with the kit's extra rules, LVS | pass | DRC 0 markers over 862 rules (main and extra) in 10,359 s; LVS 11 of 11 | ECO sign-off `drc`, `lvs` | met |
+| ECO size targets | set before the run: at most 345 cells added, 0 moved, 0 resized, 500 nets rerouted | 302 added, 0 moved, 0 resized, 0 removed; 680 nets rerouted | ECO sign-off `frozen` figures, `goals` | **missed** (nets rerouted), in `signoff/pending` |
+| release bar on the ECO database | `signoff run --release` passes | FAIL: 30 checks passed, `goals` (as above) and `record` (no row yet) failed, 29 min | `signoff run signoff/tse_top_eco1.toml -D work=top3 --release -j 4` | open |
+| hand-off 1.1 | `make handoff` builds the 1.1 views | 72 files, 15 of 15 inputs as sign-off read them, readback, grid, pins and chains pass, built with `HANDOFF_VERDICTS="PASS FAIL"` since the ECO's sign-off is not PASS | `make handoff` into a folder of its own | built, not from a signed-off database |
+| scan chains and shift on the ECO database | within 10 %, every chain returns its pattern | own chains 451 to 461 (2.2 %), all 50 chains 4.9 %; shift 50 of 50, two seeds | `make eco1-own` | met |
+| clock tree of the ECO database | skew under 0.35 ns, no flop over 150 um (aims) | `clk_core` skew 0.629 ns (1.0: 0.473), `pclk` 0.233 ns; 16 `clk_core` and 511 `pclk` flops over 150 um, as in 1.0 | `make eco1-own` | **missed**, and worse than 1.0 |
+| power and IR at the peak-workload search | IR within 1 % (locked) | IR 5.28 mV (0.44 %) | ECO sign-off `power`, `ir` | met |
+| one `make signoff` with the ECO steps | SIGNOFF PASS at `tse_slice`, `tse_top`, `tse_top_eco1`, own checks pass | at commit b98c4e0: `tse_slice` PASS (30), `tse_top` PASS (31), 1.0 own checks pass, 1.0 databases equal to the byte; stopped at the ECO's sign-off | fresh clone, `build/` an empty link under /var/cache | open |
+| CI with the ECO's function checks | passes, near 20 minutes | 8 of 8 steps in 18 min 21 s at commit b98c4e0 (fresh clone, empty HOME) | `.ci/run` | met |
+
 ## Release 1.0
 
 Release 1.0 is the layout that `make signoff` rebuilds at commit 7f322d1;
@@ -26,8 +75,8 @@ them), and every own check passed: four-state reset, both floorplan
 checks, scan chains and shift at both levels, clock-tree figures, flat
 timing and the grid margin at 1.25 times the peak-search power (runs/14,
 fifth run). The release bar (`signoff run --release`) passes at both
-levels on that run's databases, and `make handoff` builds every view from
-them. `signoff/pending` is empty.
+levels on that run's databases, and `make handoff HANDOFF_RELEASE=1.0`
+builds every view from them. `signoff/pending` is empty.
 
 Still open: the top's clock tree misses its aims (skew under 0.35 ns, no
 flop over 150 um from its driver) after three attempts; `clk_core` skew is
@@ -98,21 +147,39 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make top-names` | gives the fanout guard's buffers and nets distinct names on a routed top made before commit bee5b1b (variant eco2n from eco2) |
 | `make scan-chains-slice`, `scan-chains-top`, `scan-shift-slice`, `scan-shift-top` | chain trace and balance, and the shift simulation |
 | `make clock-tree`, `make flat-timing`, `make grid-margin` | skew and insertion, flat timing, IR at 1.25 x and electromigration |
-| `make signoff` | rebuilds both levels from a clean tree to GDS, runs `signoff` at both levels and the checks above, and stops at the first failure (hours) |
+| `make signoff` | rebuilds both levels from a clean tree to GDS, runs `signoff` at both levels and the checks above, then builds release 1.1's ECO database, signs it off and runs the own checks on it, and stops at the first failure (hours) |
 | `make slice-check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `make top-check-floorplan`, `make top-check-floorplan-bad` | holds the placed top to its pin plan, channels and orientations, and sees the check fail on a spoiled copy |
 | `make top-picture-units` | the picture above, from the top's closing database |
-| `make handoff` | builds chip integration's views under `build/handoff/` from the signed-off databases, with a manifest |
+| `make eco-source`, `make eco-bench` | the patched copy of the sources for release 1.1 in `build/eco1/src`, and its bench |
+| `make eco-synth`, `make top-eco1` | the patched copy's synthesis with the 1.0 settings, and the ECO stage on the 1.0 routed top (variant eco1) |
+| `make signoff-eco1`, `make eco1-own`, `make eco1-compare` | the ECO's sign-off, the own checks on its database, and their figures beside 1.0's |
+| `make eco1-picture` | the picture of the spine with the ECO's cells (runs/tse_top_eco1.png) |
+| `make handoff` | builds chip integration's views of release 1.1 under `build/handoff/1.1` from the signed-off databases, with a manifest (`HANDOFF_RELEASE=1.0` builds release 1.0's under `build/handoff/1.0`) |
 | `make ci` | the test command that CI runs |
 
 The test command is `make ci`. It runs the bench, coverage and mutants at
-both levels through `signoff`, the slice flow to placement, the floorplan check and its
+both levels through `signoff` and on release 1.1's patched copy, the slice flow to placement, the floorplan check and its
 failing case, the top synthesis, and `signoff run --early` on both levels.
-`.ci/run` in a fresh clone with an empty HOME at commit fbee6e2 passed 7 of
-7 steps in 13 minutes (coverage is part of it since RTL freeze); that clone
-had no locked limits beside it, so its `lock` check was not applicable.
+`.ci/run` in a fresh clone with an empty HOME at commit b98c4e0 passed 8 of
+8 steps in 18 minutes 21 seconds, the ECO's function checks (`make
+signoff-eco1-function`, 377 s) among them, while two flow runs shared the
+machine; at commit fbee6e2, before the ECO, it took 13 minutes.
 
 ## Open items
+
+Release 1.1:
+
+- One `make signoff` with the ECO's steps has not yet finished (above).
+- The ECO's new leaves hang from the nets above released leaves, which
+  made released `clk_core` registers later by up to 0.16 ns and raised
+  the `clk_core` skew from 0.473 to 0.629 ns. A smaller leaf buffer close
+  to its parent's route would load the parent less; it was not tried.
+- The bench checks that `RESULT` changes with `BUSY` only to within the
+  three pclk cycles of an APB read, since the interface gives no latency
+  for `BUSY` to test against exactly.
+
+Release 1.0:
 
 - The clock tree misses its aims after three attempts. On the fifth
   one-piece run's top `clk_core` has 0.473 ns of skew over its 5,499 top
