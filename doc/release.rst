@@ -50,8 +50,10 @@ that we set before the run, and ``record``, since the configuration had
 no recorded figures. The first stands in ``signoff/pending``; the figures
 are now recorded. ``signoff run --release`` on the same database failed
 on the same two (29 min). A ``make signoff`` in a fresh clone at commit
-b98c4e0 rebuilt release 1.0 to the byte and the ECO database, which
-rerouted 440 nets there, and was stopped before the ECO's sign-off.
+b98c4e0 rebuilt release 1.0 to the byte and an ECO database that
+rerouted 440 nets, and was stopped before the ECO's sign-off. A later run
+of the current stage built that same database to the byte; on it slack,
+frozen and equivalence pass and 665 nets count as rerouted.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +92,8 @@ them) from this database with ``HANDOFF_VERDICTS="PASS FAIL"``, because
 its sign-off is not PASS, so the views are for review, not for release.
 
 Not run for release 1.1: the ECO's sign-off and own checks inside one
-``make signoff``, and any run of the stage as changed after commit
-b98c4e0 (its scan enable candidates ordered by name).
+``make signoff``, and the full ECO sign-off (DRC and LVS among it) on the
+database that the one-piece run and the current stage build.
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -196,17 +196,29 @@ link under /var/cache, gave SIGNOFF PASS at ``tse_slice`` (30 checks) and
 databases to the byte (top 8baf10e4..., slice 762fd1db...). Its ECO stage
 printed the same lines as the fourth database's but one: 440 nets
 rerouted instead of 439, with equal inputs (the cone file and the
-released extraction differ only in a path and a date). The stage's one
-list ordered by object handle, the scan enable candidates whose order
-breaks ties, is now ordered by name. The run could not have passed
-``goals`` or ``record``, so it was stopped at the ECO's sign-off after
-about 3 h 10 min.
+released extraction differ only in a path and a date). The run could not
+have passed ``goals`` or ``record``, so it was stopped at the ECO's
+sign-off after about 3 h 10 min.
+
+The stage's one list ordered by object handle, the scan enable candidates
+whose order breaks ties, was then ordered by name. Run again on the fifth
+run's databases (``build/top4``, and again in ``build/top5``), the stage
+built the one-piece run's ECO database to the byte both times (sha256
+8dff983af1c778e7...; the GDS files differ in their header), so the ordering was
+not what made the fourth database differ, and the cause is not known. On
+that database ``--only slack,frozen,equiv,goals`` passed slack (setup
++0.068 ns, hold +0.044 ns), frozen (302 cells added, none moved, resized
+or removed) and equivalence, and counted 665 nets rerouted against the
+target of 500.
 
 Not run or open
 ---------------
 
-- One ``make signoff`` with the ECO's steps to its end, and any run of
-  the stage after its scan enable candidates were ordered by name.
+- One ``make signoff`` with the ECO's steps to its end. The full ECO
+  sign-off, DRC and LVS included, ran on the fourth database, not on the
+  one that the one-piece run and the current stage build.
+- The fourth database's difference (439 nets unrouted against 440) has no
+  known cause.
 - The ``clk_core`` skew grew from 0.473 to 0.629 ns over the top's
   registers (above); the smaller leaf buffer beside its parent's route was
   not tried.

@@ -460,3 +460,13 @@ where the run stopped before global or detailed routing.
      - 0 at both levels
      - top 985,315 um2
      - 15-eco1.rst
+   * - ECO 1.1, fifth database (current stage, ``build/top4``), ``--only slack,frozen,equiv,goals``
+     - tse_top
+     - equal to the sixth one-piece run's ECO database to the byte; slack, frozen and equivalence pass; ``goals`` FAIL (665 nets rerouted, at most 500)
+     - +0.068 ns (sign-off)
+     - 0
+     - +0.044 ns (sign-off)
+     - 0
+     - 0
+     - -
+     - 15-eco1.rst

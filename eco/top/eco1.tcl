@@ -347,9 +347,7 @@ proc buffer_tree {net} {
 }
 
 # By name, since the order of the candidates breaks ties and object handles
-# differ between sessions. This list was once sorted by handle, the one
-# order here that hangs on them, and a one-piece run of the stage on inputs
-# equal to the byte rerouted 440 nets where an earlier run had rerouted 439.
+# can differ between sessions.
 set scan_enable_nets [dict create]
 foreach inst [dict values $registers] {
   if {![dict exists $is_new $inst] && [$inst findITerm SCE] ne "NULL"} {

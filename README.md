@@ -39,20 +39,23 @@ checks on that database pass (runs/15). A
 `make signoff` in a fresh clone at commit b98c4e0 rebuilt release 1.0 to
 the byte (SIGNOFF PASS at both levels, own checks passing) and built the
 ECO database, which rerouted 440 nets where the earlier run had rerouted
-439. That difference, and the two failures above, ended it before the
-ECO's sign-off had run (stopped after about 3 h 10 min); the stage now orders
-one list by name instead of by object handle (runs/15). Release 1.0 below
+439. Its ECO sign-off would have failed the same two checks, so the run
+was stopped there after about 3 h 10 min. Two later runs of the stage (with
+one list ordered by name) built that database again to the byte, on which
+equivalence, frozen and slack pass (setup +0.068 ns, hold +0.044 ns) and
+665 nets count as rerouted; why the earlier run differed is not known
+(runs/15). Release 1.0 below
 keeps its figures and commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | `RESULT` function | the register as specified, reset rules included | bench 16 of 16 items with `RESULT` read after every search in all 12 runs, a core reset at every pclk offset from the end beat to `BUSY` clearing, and `CYCLES` saturated; every run fails on the 1.0 RTL | ECO sign-off `bench`; `make eco-bench` | met |
 | equivalence | the ECO database against the patched RTL's netlist | 6 of 6 items | ECO sign-off `equiv` | met |
-| frozen 1.0 top | pins, pin order, outline, placement and clock tree kept, exceptions listed | 6 of 6 items; 302 cells added (target 345), 0 moved (target 0), 0 resized (target 0), 439 nets rerouted (target 500) | ECO sign-off `frozen` | met |
+| frozen 1.0 top | pins, pin order, outline, placement and clock tree kept, exceptions listed | 6 of 6 items, 66 clock-tree changes allowed by the listed exceptions | ECO sign-off `frozen` | met |
 | ECO timing | no negative slack in either mode | setup +0.071 ns `clk_core` and +0.173 ns `pclk` slow (1.0: +0.143 and +0.293), hold +0.045 ns fast | ECO sign-off `slack` and `make eco1-own` flat timing | met |
 | search time | at most 530 cycles | 526 cycles | ECO sign-off bench, `test=workload` | met |
 | crossings | `RESULT` qualified by the search-end synchronizer | 11 of 11, the new entry `qualified` | ECO sign-off `crossings` | met |
-| mutants and coverage on the patched copy | 26 of 30, 14 of 20 in control; 90 % | pass (2 of 2 items); 100 % lines and branches | ECO sign-off | met |
+| mutants and coverage on the patched copy | 26 of 30, 14 of 20 in control; 90 % | 26 of 30 and 18 of 20; 100 % lines and branches | ECO sign-off | met |
 | DRC with the kit's extra rules, LVS | pass | DRC 0 markers over 862 rules (main and extra) in 10,359 s; LVS 11 of 11 | ECO sign-off `drc`, `lvs` | met |
 | ECO size targets | set before the run: at most 345 cells added, 0 moved, 0 resized, 500 nets rerouted | 302 added, 0 moved, 0 resized, 0 removed; 680 nets rerouted | ECO sign-off `frozen` figures, `goals` | **missed** (nets rerouted), in `signoff/pending` |
 | release bar on the ECO database | `signoff run --release` passes | FAIL: 30 checks passed, `goals` (as above) and `record` (no row yet) failed, 29 min | `signoff run signoff/tse_top_eco1.toml -D work=top3 --release -j 4` | open |
