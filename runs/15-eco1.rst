@@ -181,9 +181,12 @@ beside the parent's route would load it less, which was not tried.
 ``runs/15-eco1-compare.txt`` is ``make eco1-compare``'s table of the own
 checks on both databases. ``runs/tse_top_eco1.png`` (``make eco1-picture``)
 shows the spine around the ECO, routing hidden, with the ECO's added cells
-in green and the new registers in yellow. The read path's gates sit on
-their ``apb_rdata`` registers, and ``result_beat_q`` with its own leaf
-lies about 500 um east of the other counters.
+in green and the new registers in yellow; it is now the picture of the
+database that the committed stage builds (``build/top11``, below), in which
+the pin access step moved new cells 172 times near their first places. The
+read path's gates lie within 38 um of their ``apb_rdata`` registers, and
+``result_beat_q`` with its own leaf lies about 620 um east of the other
+counters.
 
 .. image:: tse_top_eco1.png
 
@@ -210,6 +213,109 @@ that database ``--only slack,frozen,equiv,goals`` passed slack (setup
 +0.068 ns, hold +0.044 ns), frozen (302 cells added, none moved, resized
 or removed) and equivalence, and counted 665 nets rerouted against the
 target of 500.
+
+Nets rerouted
+-------------
+
+The frozen check's start and final DEFs of the reproducible database
+(``8dff983a``) differ in 665 nets: the 302 nets of the new cells, 138
+released nets that gained or lost a pin, and 225 released nets whose pins
+are as before and whose wires the router moved. The stage had unrouted the
+first two kinds (440 nets); the target of 500 was set from that count and
+left the third out.
+
+The router's first iteration found 2,138 violations, 1,983 of them shorts
+(Metal2 489, Metal3 475, Metal5 360, Metal4 160). In a trial run to three
+iterations with every released wire held, 432 of the 564 violations left
+were Metal2 shorts between a net that the stage had unrouted and a released
+wire, and 169 pins of new cells lay at them: the new cells sat where the
+fill had been, under released Metal2 wires, so the Via1 landing at a pin's
+access point touched a released wire.
+The normal run cleared them in its fourth iteration, which rips up every
+net in the windows around the violations, and so moved the 225 released
+wires.
+
+The stage now places and routes the new cells so that released wires stay
+where they are:
+
+- ``eco/top/access.tcl`` takes each new pin's preferred access point from
+  ``pin_access``, run in an OpenROAD session of its own on a copy of the
+  database, and counts a pin as reachable where the Via1 landing there keeps
+  Metal2 spacing from every released shape and can leave along its track or
+  up to Metal3. A new cell with a pin that can't be reached moves to the
+  nearest free place in its rows from which all can be: within 40 sites and
+  3 rows, then, with the access points found again, within 120 sites and 8
+  rows. Legalization afterwards moved no new cell.
+- ``eco/top/route.tcl`` marks every released wire FIXED while it routes
+  (``eco/top/wires.tcl`` re-encodes a wire with another wire type; its round
+  trip to FIXED and back on every net of the 1.0 top gave the 1.0 DEF
+  again), but the released wires over pins that are still blocked, which
+  stay movable, and marks them ROUTED again afterwards.
+
+Trials on the fifth run's 1.0 databases, in work folders of their own
+(``/var/cache/eco-dev/top6`` to ``top12``; each stopped or failed, as
+listed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - every released wire FIXED, cells where the first stage put them
+     - 414 violations after 9 iterations, falling by 2 an iteration; stopped
+   * - cells moved by an estimate on Metal2 tracks over the Metal1 pin
+       shapes (106 and 29 moved), released wires as found
+     - 0 violations in 3 iterations, 117 released wires moved: 557 nets
+       rerouted
+   * - the same moves, every released wire FIXED
+     - 70 violations after 9 iterations, one of which worked on one tile
+       for over 15 minutes; stopped
+   * - the same, with runs of four iterations, clearing the nets that the
+       violations name and making released ones among them ROUTED
+     - 89, 95 and 98 violations after three rounds; after the second, 36 of
+       the nets named had no wires, so the cleared released nets were not
+       routed again, which fits a router that keeps a net's FIXED state from
+       its first run in the session; stopped
+   * - ``pin_access`` inside the incremental global route
+     - the global route took the wires off every net (off 288 nets when
+       ``pin_access`` ran between two incremental rounds); the stage now
+       runs it in a session of its own and stops if the global route takes
+       the wires off more than 20 released nets
+   * - access points from ``pin_access`` (119 and 53 cells moved), released
+       wires as found
+     - stopped by ``check_placement`` after the fill (135 overlaps, placed
+       as if the moved cells were still at their old places); 102 released
+       wires moved: 542 nets rerouted. A legalization after the moves, which
+       moves none of them, now renews the placer's grid
+   * - the same with the grid renewed, every released wire FIXED, runs of
+       four iterations
+     - 27 violations naming 25 nets (14 released); clearing them left 27;
+       stopped
+   * - the same, the 28 released wires over the 10 cells with blocked pins
+       left movable (the stage as committed)
+     - 0 violations in 5 iterations; 9 released wires changed, one of them
+       taken off by the global route: 449 nets rerouted
+
+The database of the last trial (``build/top11``, sha256 6ef811d86a6be5a4...)
+was signed off in part with ``--only slack,frozen,equiv,goals`` (``-D
+work=top11``):
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 82 s
+    PASS  frozen       6 of 6 items passed, 85 s
+            note: clock_tree: frozen.except allows 66 changes
+    PASS  slack        39 of 39 items passed, 141 s
+    cells_added 302, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 449
+
+``goals`` passed its size targets there (302 cells added, none moved or
+resized, 449 nets rerouted against 500) and could not judge the bench's
+search time and the die area, which that run does not measure. Setup slack
+fell to +0.034 ns at the slow corner on the released path
+``load_word_q[2]`` to ``cfg_data[6]``, whose wire (``cfg_data[6]``) was one
+of the 28 left movable and one of the 9 that changed; hold is +0.035 ns at
+the fast corner on the new scan hop ``result_cycles[7]`` to
+``result_candidates[1]/SCD``.
 
 Not run or open
 ---------------

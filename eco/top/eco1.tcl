@@ -5,6 +5,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] wires.tcl]
+source [file join [file dirname [info script]] access.tcl]
 
 # Sign-off's extraction of the 1.0 top for every net that keeps its wires,
 # and placement estimates for the nets that the ECO makes or changes.
@@ -805,20 +807,81 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco1: [dict size $touched] nets rerouted"
+puts "eco1: [dict size $touched] nets lose their wires and are routed again"
 
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -droute_end_iter 24 -verbose 1]
-detailed_route {*}$route_args
-
-# ANTENNAS
-set round 0
-while {[check_antennas] > 0 && $round < 2} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
+proc unrouted_nets {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
 }
-puts "eco1: [check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log] antenna nets after $round rounds"
+set unrouted_before [unrouted_nets]
+
+# PIN ACCESS
+# A new cell whose pin lies under a released wire moves to the nearest free
+# place in its rows from which every pin can be reached (access.tcl): first
+# within 40 sites and 3 rows, then, with the access points found again,
+# within 120 sites and 8 rows.
+access_read_points $new_cells
+lassign [access_place $new_cells] checked moved left
+puts "eco1: pin access: $checked new cells checked, $moved moved within 40 sites and 3 rows"
+access_read_points $new_cells
+set still {}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  if {[llength [access_blocked [access_pins $inst] [[$inst getMaster] getHeight] $x $y 0]]} {
+    lappend still $inst
+  }
+}
+set ::access_sites 120
+set ::access_rows 8
+lassign [access_place $still] checked moved left
+puts "eco1: pin access: $moved of $checked moved within 120 sites and 8 rows; still blocked: [join $left { }]"
+set ::access_sites 40
+set ::access_rows 3
+# The placer's grid still holds the cells where they were, so the filler
+# step would place fill over the moved ones: legalize again, and count the
+# new cells that legalization moves.
+set placed [dict create]
+foreach inst $new_cells {
+  dict set placed $inst [$inst getLocation]
+}
+legalize
+set shifted 0
+foreach inst $new_cells {
+  if {[$inst getLocation] ne [dict get $placed $inst]} {
+    incr shifted
+  }
+}
+puts "eco1: pin access: legalization moved $shifted new cells"
+# The released wires over the pins that are still blocked stay movable
+# for the router (route.tcl).
+access_init $new_cells
+set movable [access_blocking_nets $new_cells]
+puts "eco1: pin access: [llength $movable] released nets lie over blocked pins: [join $movable { }]"
+
+# The released wires before routing, to tell which ones routing changes
+set kept [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set kept [$net getName] [list $net [wire_shapes $net]]
+  }
+}
+global_route -end_incremental
+# A guard against a global route that takes the wires off many released
+# nets, as pin_access inside an incremental round did in a trial (288 nets)
+set lost [expr {[unrouted_nets] - $unrouted_before}]
+puts "eco1: $lost released nets lost their wires in the global route"
+if {$lost > 20} {
+  error "eco1: the global route took the wires off $lost released nets"
+}
+
+# ROUTING
+# route.tcl routes the new nets and lists the released wires that changed.
+source [file join [file dirname [info script]] route.tcl]
 
 # FILL
 filler_placement $::env(FILL_CELLS)
