@@ -261,7 +261,11 @@ top, was reviewed in the same way before the patch was written.
      - Only the new registers' own cones are copied (``eco/cone.py``). Since
        0x01C reads 0 in release 1.0, the read path is one AND-OR gate ahead
        of each of the 27 ``apb_rdata`` registers, which ORs in ``RESULT`` on
-       a read of 0x01C.
+       a read of 0x01C. The router moved 225 released wires to reach new
+       pins under them, so new cells now move to places where their access
+       points are free, and the router works with every released wire FIXED
+       but those over pins left blocked (``eco/top/access.tcl``,
+       ``eco/top/route.tcl``; runs/15, Nets rerouted).
      - the equivalence check of ``signoff/tse_top_eco1.toml`` against the
        patched netlist, and its targets on cells added and nets rerouted
    * - E2

@@ -19,7 +19,9 @@ The ECO stage (``eco/top/eco1.tcl``, ``make top-eco1``) copies the new
 registers and their cones from the patched netlist, adds one AND-OR gate
 ahead of each of the 27 ``apb_rdata`` registers for the read path, gives
 the new registers leaf clock buffers of their own, stitches them into
-their clock's chains and reroutes only the nets that it touched (runs/15).
+their clock's chains, moves each new cell whose pins' access points lie
+under released wires to a free place, and routes the nets that it touched
+with the released wires held in place (runs/15).
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,9 @@ their clock's chains and reroutes only the nets that it touched (runs/15).
      - 302 added (56 registers), none of the released cells moved, resized
        or removed
    * - nets rerouted
-     - 439
+     - 449 on the database of the stage at commit bb1e176 (302 new, 138
+       whose pins changed, 9 released wires moved); 680 on the fourth
+       database (commit b98c4e0)
 
 Release 1.1 is not signed off. ``signoff run signoff/tse_top_eco1.toml
 -D work=top3 -j 6`` on the ECO database built at commit b98c4e0 on the
@@ -46,14 +50,16 @@ fifth one-piece run's 1.0 databases (``build/top3``, sha256
 f752b25ce3be7e27...) ran for 2 h 53 min and passed 30 checks, DRC with
 the kit's main and extra rules (862 rules, no marker) among them. It
 failed ``goals``, since sign-off counted 680 nets rerouted against the 500
-that we set before the run, and ``record``, since the configuration had
-no recorded figures. The first stands in ``signoff/pending``; the figures
-are now recorded. ``signoff run --release`` on the same database failed
-on the same two (29 min). A ``make signoff`` in a fresh clone at commit
-b98c4e0 rebuilt release 1.0 to the byte and an ECO database that
-rerouted 440 nets, and was stopped before the ECO's sign-off. A later run
-of the current stage built that same database to the byte; on it slack,
-frozen and equivalence pass and 665 nets count as rerouted.
+set before the run, and ``record``, since the configuration had no
+recorded figures; ``signoff run --release`` on the same database failed
+on the same two (29 min). The router had moved 225 released wires to
+reach new pins under them. The stage at commit bb1e176 built, on the same
+1.0 databases, a database (``build/top11``, sha256 6ef811d86a6be5a4...)
+with 449 nets rerouted, on which ``--only slack,frozen,equiv,goals``
+passed slack (setup +0.034 ns, hold +0.035 ns), frozen and equivalence,
+and ``goals`` passed its size targets. Its full sign-off and one ``make
+signoff`` through the ECO steps had not run to their end at that commit.
+The figures below are the fourth database's.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +99,7 @@ its sign-off is not PASS, so the views are for review, not for release.
 
 Not run for release 1.1: the ECO's sign-off and own checks inside one
 ``make signoff``, and the full ECO sign-off (DRC and LVS among it) on the
-database that the one-piece run and the current stage build.
+database that the stage at commit bb1e176 builds.
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -317,12 +317,30 @@ of the 28 left movable and one of the 9 that changed; hold is +0.035 ns at
 the fast corner on the new scan hop ``result_cycles[7]`` to
 ``result_candidates[1]/SCD``.
 
+The own checks (``make eco1-own`` with ``ECO_TOP_SIGNOFF`` a folder that
+holds the extraction and layout of that partial run and the power and IR
+results of ``--only power,ir -D work=top11``, both on this database) passed
+the floorplan check, the scan chains (own chains 451 to 461, 2.2 %; all 50
+chains 4.9 %), the shift simulation (50 of 50 chains, two seeds), the clock
+tree and flat timing (setup +0.034 ns ``clk_core`` and +0.197 ns ``pclk``
+slow, hold +0.035 ns and +0.082 ns fast). The grid margin failed, since the
+folder's ``report.json``, the partial run's, holds no IR figures; it has
+to run again on the full sign-off. ``runs/15-eco1-compare-top11.txt`` is
+``make eco1-compare``'s table for this database. Its latest ``clk_core``
+register arrives at 3.512 ns at the slow corner (3.466 ns on the fourth
+database, 3.310 ns in 1.0), so the skew over the top's registers is 0.674
+ns (0.629 and 0.473 ns), and 17 ``clk_core`` registers lie over 150 um
+from their clock driver (16); which register is the latest, and how the
+moves bear on it, was not looked at.
+
 Not run or open
 ---------------
 
 - One ``make signoff`` with the ECO's steps to its end. The full ECO
   sign-off, DRC and LVS included, ran on the fourth database, not on the
-  one that the one-piece run and the current stage build.
+  one that the stage at commit bb1e176 builds (``build/top11``), and that
+  stage built its database once: that it builds it again to the byte has
+  not been checked.
 - The fourth database's difference (439 nets unrouted against 440) has no
   known cause.
 - The ``clk_core`` skew grew from 0.473 to 0.629 ns over the top's

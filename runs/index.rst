@@ -470,3 +470,83 @@ where the run stopped before global or detailed routing.
      - 0
      - -
      - 15-eco1.rst
+   * - ECO 1.1 routing trial: every released wire FIXED (``top6``)
+     - tse_top
+     - routing stopped after 9 iterations at 414 violations, falling by 2 an iteration
+     - -
+     - -
+     - -
+     - -
+     - 414
+     - -
+     - 15-eco1.rst
+   * - ECO 1.1 routing trial: cells moved by a Metal2-track estimate, wires as found (``top10C``)
+     - tse_top
+     - routed, 0 violations in 3 iterations; 117 released wires moved (557 nets rerouted); not signed off
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 15-eco1.rst
+   * - ECO 1.1 routing trial: the same moves, every released wire FIXED (``top7``)
+     - tse_top
+     - stopped after 9 iterations at 70 violations
+     - -
+     - -
+     - -
+     - -
+     - 70
+     - -
+     - 15-eco1.rst
+   * - ECO 1.1 routing trial: rounds of four iterations that clear the nets named (``top9``)
+     - tse_top
+     - stopped after three rounds at 89, 95 and 98 violations
+     - -
+     - -
+     - -
+     - -
+     - 98
+     - -
+     - 15-eco1.rst
+   * - ECO 1.1 routing trial: ``pin_access`` inside the incremental global route (``top11``)
+     - tse_top
+     - stopped by the stage's guard: 288 released nets had lost their wires
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15-eco1.rst
+   * - ECO 1.1 routing trial: access points from ``pin_access``, wires as found (``top11``)
+     - tse_top
+     - routed, 102 released wires moved (542 nets rerouted); stopped by ``check_placement`` (135 overlaps after the fill)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 15-eco1.rst
+   * - ECO 1.1 routing trial: the same, every released wire FIXED, rounds of four iterations (``top11``, ``top12``)
+     - tse_top
+     - stopped at 27 violations naming 25 nets, 14 of them released
+     - -
+     - -
+     - -
+     - -
+     - 27
+     - -
+     - 15-eco1.rst
+   * - ECO 1.1, stage at commit bb1e176 (``build/top11``), ``--only slack,frozen,equiv,goals``
+     - tse_top
+     - routed, 0 violations in 5 iterations; 449 nets rerouted, 302 cells added, none moved; slack, frozen and equivalence pass, the size targets of ``goals`` met
+     - +0.034 ns (sign-off)
+     - 0
+     - +0.035 ns (sign-off)
+     - 0
+     - 0
+     - -
+     - 15-eco1.rst

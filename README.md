@@ -33,35 +33,39 @@ commit b98c4e0, run on the fifth one-piece run's 1.0 databases (which
 `signoff run signoff/tse_top_eco1.toml` passed 30 checks, DRC with the
 kit's extra rules (862 rules, 2 h 53 min) and LVS among them, and failed
 two: `goals`, since 680 nets were rerouted against the 500 set before the
-run (now in `signoff/pending`), and `record`, since the configuration had
-no recorded figures yet (they are now in `runs/signoff.csv`). The own
-checks on that database pass (runs/15). A
-`make signoff` in a fresh clone at commit b98c4e0 rebuilt release 1.0 to
-the byte (SIGNOFF PASS at both levels, own checks passing) and built the
-ECO database, which rerouted 440 nets where the earlier run had rerouted
-439. Its ECO sign-off would have failed the same two checks, so the run
-was stopped there after about 3 h 10 min. Two later runs of the stage (with
-one list ordered by name) built that database again to the byte, on which
-equivalence, frozen and slack pass (setup +0.068 ns, hold +0.044 ns) and
-665 nets count as rerouted; why the earlier run differed is not known
-(runs/15). Release 1.0 below
-keeps its figures and commit.
+run, and `record`, since the configuration had no recorded figures yet.
+The router had moved 225 released wires to reach new cells whose pins lay
+under them. The stage at commit bb1e176 moves such cells to places where
+their access points are free and routes with every released wire FIXED
+but the 28 over pins left blocked: on the same 1.0 databases it rerouted
+449 nets (302 new, 138 whose pins changed, 9 moved), and
+`--only slack,frozen,equiv,goals` on that database (`build/top11`) passed
+slack (setup +0.034 ns, hold +0.035 ns), frozen and equivalence, with
+`goals`' size targets met (runs/15). Its full sign-off and one
+`make signoff` through the ECO steps have not yet run to their end at
+that commit. A `make signoff` in a fresh clone at commit b98c4e0 rebuilt
+release 1.0 to the byte (SIGNOFF PASS at both levels, own checks passing)
+and was stopped at the ECO's sign-off. Release 1.0 below keeps its figures
+and commit.
+
+In the table below a figure is that of the fourth ECO database (commit
+b98c4e0, `build/top3`) unless its row names commit bb1e176 (`build/top11`).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | `RESULT` function | the register as specified, reset rules included | bench 16 of 16 items with `RESULT` read after every search in all 12 runs, a core reset at every pclk offset from the end beat to `BUSY` clearing, and `CYCLES` saturated; every run fails on the 1.0 RTL | ECO sign-off `bench`; `make eco-bench` | met |
 | equivalence | the ECO database against the patched RTL's netlist | 6 of 6 items | ECO sign-off `equiv` | met |
 | frozen 1.0 top | pins, pin order, outline, placement and clock tree kept, exceptions listed | 6 of 6 items, 66 clock-tree changes allowed by the listed exceptions | ECO sign-off `frozen` | met |
-| ECO timing | no negative slack in either mode | setup +0.071 ns `clk_core` and +0.173 ns `pclk` slow (1.0: +0.143 and +0.293), hold +0.045 ns fast | ECO sign-off `slack` and `make eco1-own` flat timing | met |
+| ECO timing | no negative slack in either mode | commit bb1e176: setup +0.034 ns (`load_word_q[2]` to `cfg_data[6]`, a released path whose wire was one of the 9 moved), hold +0.035 ns fast (new scan hop); at b98c4e0: setup +0.071 ns `clk_core` and +0.173 ns `pclk` slow (1.0: +0.143 and +0.293), hold +0.045 ns fast | ECO sign-off `slack` (`-D work=top11`, partial) and, at b98c4e0, `make eco1-own` flat timing | met |
 | search time | at most 530 cycles | 526 cycles | ECO sign-off bench, `test=workload` | met |
 | crossings | `RESULT` qualified by the search-end synchronizer | 11 of 11, the new entry `qualified` | ECO sign-off `crossings` | met |
 | mutants and coverage on the patched copy | 26 of 30, 14 of 20 in control; 90 % | 26 of 30 and 18 of 20; 100 % lines and branches | ECO sign-off | met |
 | DRC with the kit's extra rules, LVS | pass | DRC 0 markers over 862 rules (main and extra) in 10,359 s; LVS 11 of 11 | ECO sign-off `drc`, `lvs` | met |
-| ECO size targets | set before the run: at most 345 cells added, 0 moved, 0 resized, 500 nets rerouted | 302 added, 0 moved, 0 resized, 0 removed; 680 nets rerouted | ECO sign-off `frozen` figures, `goals` | **missed** (nets rerouted), in `signoff/pending` |
+| ECO size targets | set before the run: at most 345 cells added, 0 moved, 0 resized, 500 nets rerouted | commit bb1e176: 302 added, 0 moved, 0 resized, 0 removed, 449 nets rerouted (at b98c4e0: 680) | ECO sign-off `frozen` figures and `goals`, `--only slack,frozen,equiv,goals -D work=top11` | met in that partial run; the full sign-off of that database has not run to its end |
 | release bar on the ECO database | `signoff run --release` passes | FAIL: 30 checks passed, `goals` (as above) and `record` (no row yet) failed, 29 min | `signoff run signoff/tse_top_eco1.toml -D work=top3 --release -j 4` | open |
 | hand-off 1.1 | `make handoff` builds the 1.1 views | 72 files, 15 of 15 inputs as sign-off read them, readback, grid, pins and chains pass, built with `HANDOFF_VERDICTS="PASS FAIL"` since the ECO's sign-off is not PASS | `make handoff` into a folder of its own | built, not from a signed-off database |
-| scan chains and shift on the ECO database | within 10 %, every chain returns its pattern | own chains 451 to 461 (2.2 %), all 50 chains 4.9 %; shift 50 of 50, two seeds | `make eco1-own` | met |
-| clock tree of the ECO database | skew under 0.35 ns, no flop over 150 um (aims) | `clk_core` skew 0.629 ns (1.0: 0.473), `pclk` 0.233 ns; 16 `clk_core` and 511 `pclk` flops over 150 um, as in 1.0 | `make eco1-own` | **missed**, and worse than 1.0 |
+| scan chains and shift on the ECO database | within 10 %, every chain returns its pattern | own chains 451 to 461 (2.2 %), all 50 chains 4.9 %; shift 50 of 50, two seeds (the same at b98c4e0 and bb1e176) | `make eco1-own` | met |
+| clock tree of the ECO database | skew under 0.35 ns, no flop over 150 um (aims) | commit bb1e176: `clk_core` skew 0.674 ns, 17 `clk_core` flops over 150 um; at b98c4e0: 0.629 ns, 16; 1.0: 0.473 ns, 16; `pclk` 0.233 ns and 511 flops over 150 um in all three | `make eco1-own` | **missed**, and worse than 1.0 |
 | power and IR at the peak-workload search | IR within 1 % (locked) | IR 5.28 mV (0.44 %) | ECO sign-off `power`, `ir` | met |
 | one `make signoff` with the ECO steps | SIGNOFF PASS at `tse_slice`, `tse_top`, `tse_top_eco1`, own checks pass | at commit b98c4e0: `tse_slice` PASS (30), `tse_top` PASS (31), 1.0 own checks pass, 1.0 databases equal to the byte; stopped at the ECO's sign-off | fresh clone, `build/` an empty link under /var/cache | open |
 | CI with the ECO's function checks | passes, near 20 minutes | 8 of 8 steps in 18 min 21 s at commit b98c4e0 (fresh clone, empty HOME) | `.ci/run` | met |
@@ -173,7 +177,15 @@ machine; at commit fbee6e2, before the ECO, it took 13 minutes.
 
 Release 1.1:
 
-- One `make signoff` with the ECO's steps has not yet finished (above).
+- One `make signoff` with the ECO's steps has not yet finished (above),
+  and the full ECO sign-off of the database that the stage at commit
+  bb1e176 builds has not run to its end. The stage at that commit built
+  its database once; that it builds it again to the byte has not been
+  checked.
+- Setup slack at the top is +0.034 ns on that database (+0.071 ns at
+  b98c4e0, +0.143 ns in 1.0) on the released path `load_word_q[2]` to
+  `cfg_data[6]`, whose wire was one of the 9 released wires that routing
+  moved.
 - The ECO's new leaves hang from the nets above released leaves, which
   made released `clk_core` registers later by up to 0.16 ns and raised
   the `clk_core` skew from 0.473 to 0.629 ns. A smaller leaf buffer close
