@@ -296,7 +296,8 @@ listed):
      - 0 violations in 5 iterations; 9 released wires changed, one of them
        taken off by the global route: 449 nets rerouted
 
-The database of the last trial (``build/top11``, sha256 6ef811d86a6be5a4...)
+The database of the last trial (``build/top11``, sha256 6ef811d86a6be5a4...,
+which a second run of the stage in ``build/top13`` built again to the byte)
 was signed off in part with ``--only slack,frozen,equiv,goals`` (``-D
 work=top11``):
 
@@ -338,9 +339,8 @@ Not run or open
 
 - One ``make signoff`` with the ECO's steps to its end. The full ECO
   sign-off, DRC and LVS included, ran on the fourth database, not on the
-  one that the stage at commit bb1e176 builds (``build/top11``), and that
-  stage built its database once: that it builds it again to the byte has
-  not been checked.
+  one that the stage at commit bb1e176 builds (``build/top11``; a second
+  run of the stage, ``build/top13``, built it again to the byte).
 - The fourth database's difference (439 nets unrouted against 440) has no
   known cause.
 - The ``clk_core`` skew grew from 0.473 to 0.629 ns over the top's

@@ -179,9 +179,9 @@ Release 1.1:
 
 - One `make signoff` with the ECO's steps has not yet finished (above),
   and the full ECO sign-off of the database that the stage at commit
-  bb1e176 builds has not run to its end. The stage at that commit built
-  its database once; that it builds it again to the byte has not been
-  checked.
+  bb1e176 builds has not run to its end. A second run of that stage
+  (`build/top13`) built its database again to the byte (sha256
+  6ef811d86a6be5a4...).
 - Setup slack at the top is +0.034 ns on that database (+0.071 ns at
   b98c4e0, +0.143 ns in 1.0) on the released path `load_word_q[2]` to
   `cfg_data[6]`, whose wire was one of the 9 released wires that routing
