@@ -318,6 +318,13 @@ of the 28 left movable and one of the 9 that changed; hold is +0.035 ns at
 the fast corner on the new scan hop ``result_cycles[7]`` to
 ``result_candidates[1]/SCD``.
 
+``signoff run signoff/tse_top_eco1.toml -D work=top11 --release -j 4`` on
+this database gave SIGNOFF PASS in 29 min: 32 checks passed, ``rebuilt``
+and ``faults`` had nothing to judge, ``goals`` passed all 6 items and
+``record`` found the figures within 2 % of ``runs/signoff.csv``. Its DRC
+ran the kit's main rules only, since a release of over 10,000 cells leaves
+the extra ones out.
+
 The own checks (``make eco1-own`` with ``ECO_TOP_SIGNOFF`` a folder that
 holds the extraction and layout of that partial run and the power and IR
 results of ``--only power,ir -D work=top11``, both on this database) passed

@@ -550,3 +550,13 @@ where the run stopped before global or detailed routing.
      - 0
      - -
      - 15-eco1.rst
+   * - ECO 1.1, stage at commit bb1e176 (``build/top11``), ``--release -j 4``, 29 min
+     - tse_top
+     - SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); DRC with the main rules only, as at a release of over 10,000 cells
+     - +0.034 ns (sign-off)
+     - 0
+     - +0.035 ns (sign-off)
+     - 0
+     - 0
+     - 992,061 um2
+     - 15-eco1.rst

@@ -62,7 +62,7 @@ b98c4e0, `build/top3`) unless its row names commit bb1e176 (`build/top11`).
 | mutants and coverage on the patched copy | 26 of 30, 14 of 20 in control; 90 % | 26 of 30 and 18 of 20; 100 % lines and branches | ECO sign-off | met |
 | DRC with the kit's extra rules, LVS | pass | DRC 0 markers over 862 rules (main and extra) in 10,359 s; LVS 11 of 11 | ECO sign-off `drc`, `lvs` | met |
 | ECO size targets | set before the run: at most 345 cells added, 0 moved, 0 resized, 500 nets rerouted | commit bb1e176: 302 added, 0 moved, 0 resized, 0 removed, 449 nets rerouted (at b98c4e0: 680) | ECO sign-off `frozen` figures and `goals`, `--only slack,frozen,equiv,goals -D work=top11` | met in that partial run; the full sign-off of that database has not run to its end |
-| release bar on the ECO database | `signoff run --release` passes | FAIL: 30 checks passed, `goals` (as above) and `record` (no row yet) failed, 29 min | `signoff run signoff/tse_top_eco1.toml -D work=top3 --release -j 4` | open |
+| release bar on the ECO database | `signoff run --release` passes | commit bb1e176: SIGNOFF PASS, 32 checks (rebuilt and faults not applicable), DRC with the main rules (a release of over 10,000 cells leaves the extra ones out), 29 min; at b98c4e0: FAIL on `goals` (680 nets) and `record` (no row yet) | `signoff run signoff/tse_top_eco1.toml -D work=top11 --release -j 4` | met |
 | hand-off 1.1 | `make handoff` builds the 1.1 views | 72 files, 15 of 15 inputs as sign-off read them, readback, grid, pins and chains pass, built with `HANDOFF_VERDICTS="PASS FAIL"` since the ECO's sign-off is not PASS | `make handoff` into a folder of its own | built, not from a signed-off database |
 | scan chains and shift on the ECO database | within 10 %, every chain returns its pattern | own chains 451 to 461 (2.2 %), all 50 chains 4.9 %; shift 50 of 50, two seeds (the same at b98c4e0 and bb1e176) | `make eco1-own` | met |
 | clock tree of the ECO database | skew under 0.35 ns, no flop over 150 um (aims) | commit bb1e176: `clk_core` skew 0.674 ns, 17 `clk_core` flops over 150 um; at b98c4e0: 0.629 ns, 16; 1.0: 0.473 ns, 16; `pclk` 0.233 ns and 511 flops over 150 um in all three | `make eco1-own` | **missed**, and worse than 1.0 |
