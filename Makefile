@@ -47,7 +47,9 @@ ci:
 # Release 1.1 follows: the patched copy's synthesis, the ECO stage on the
 # 1.0 routed top, its sign-off and the own checks on its database.
 # It takes hours and runs outside CI. The slice's sign-off runs beside the
-# top's layout, since the top's levels and power checks read its result.
+# top's layout, since the top's levels and power checks read its result,
+# and the 1.0 own checks run beside the ECO stage, which reads only the 1.0
+# databases and the top's sign-off extraction.
 # TOP_CLOSURE is the top's last ECO round (top-eco or top-eco2), and its flow
 # variant is the database that sign-off and the hand-off read.
 TOP_CLOSURE ?= top-eco2
@@ -58,8 +60,7 @@ signoff: clean
 	$(MAKE) --no-print-directory slice-abstract
 	$(MAKE) --no-print-directory -j 2 signoff-slice top-build
 	$(MAKE) --no-print-directory -j 2 signoff-top eco-synth
-	$(MAKE) --no-print-directory signoff-own
-	$(MAKE) --no-print-directory top-eco1
+	$(MAKE) --no-print-directory -j 2 signoff-own top-eco1
 	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory eco1-own
 
