@@ -338,8 +338,15 @@ to run again on the full sign-off. ``runs/15-eco1-compare-top11.txt`` is
 register arrives at 3.512 ns at the slow corner (3.466 ns on the fourth
 database, 3.310 ns in 1.0), so the skew over the top's registers is 0.674
 ns (0.629 and 0.473 ns), and 17 ``clk_core`` registers lie over 150 um
-from their clock driver (16); which register is the latest, and how the
-moves bear on it, was not looked at.
+from their clock driver (16). A copy of ``scripts/clock_tree.tcl`` that
+lists the latest ``clk_core`` registers (run by hand, not committed) names
+``cfg_data[4]`` at 3.512 ns and ``sum_valid[1]`` at 3.459 ns, each behind
+a ``sg13g2_buf_4`` that the 1.0 closing round put on its clock
+(``eco_clock_buffer_327397``, ``eco_clock_buffer_527399``), then registers
+on ``clkbuf_leaf_340_clk_core_regs`` and on the new leaves
+``eco1_clock_leaf_2`` and ``_3`` at 3.36 ns; how far the new leaves on the
+parent net ``clknet_6_50_0_clk_core_regs`` make these later was not
+measured.
 
 Not run or open
 ---------------
