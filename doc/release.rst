@@ -57,9 +57,14 @@ reach new pins under them. The stage at commit bb1e176 built, on the same
 1.0 databases, a database (``build/top11``, sha256 6ef811d86a6be5a4...)
 with 449 nets rerouted, on which ``--only slack,frozen,equiv,goals``
 passed slack (setup +0.034 ns, hold +0.035 ns), frozen and equivalence,
-and ``goals`` passed its size targets. Its full sign-off and one ``make
-signoff`` through the ECO steps had not run to their end at that commit.
-The figures below are the fourth database's.
+and ``goals`` passed its size targets. Its full sign-off (``-D work=top11
+--record -j 12``) gave SIGNOFF PASS in 183 min, DRC with the kit's main
+and extra rules among its 31 checks (11,028 s); ``--release`` gave SIGNOFF
+PASS (32 checks, 29 min); and the own checks pass on it (grid margin 0.660
+% of VDD at 1.25 times the peak-search power, electromigration 51.14 % at
+worst). One ``make signoff`` through the ECO steps has not run at that
+commit, so release 1.1 is not declared. The figures below are the fourth
+database's.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +103,8 @@ them) from this database with ``HANDOFF_VERDICTS="PASS FAIL"``, because
 its sign-off is not PASS, so the views are for review, not for release.
 
 Not run for release 1.1: the ECO's sign-off and own checks inside one
-``make signoff``, and the full ECO sign-off (DRC and LVS among it) on the
-database that the stage at commit bb1e176 builds.
+``make signoff``, and the hand-off of the 1.1 views from the database that
+the stage at commit bb1e176 builds.
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -325,15 +325,26 @@ and ``faults`` had nothing to judge, ``goals`` passed all 6 items and
 ran the kit's main rules only, since a release of over 10,000 cells leaves
 the extra ones out.
 
+The full sign-off of this database, ``signoff run
+signoff/tse_top_eco1.toml -D work=top11 --record -j 12``, gave SIGNOFF
+PASS in 183 min: 31 checks passed, DRC with the kit's main and extra rules
+(11,028 s) and LVS (11 of 11) among them; ``rebuilt`` and ``faults`` had
+nothing to judge, and ``record`` wrote the figures to ``runs/signoff.csv``
+(setup +0.034 ns, hold +0.035 ns, power 160.12 mW, cell area 992,061 um2,
+wire length 5,460,097 um).
+
 The own checks (``make eco1-own`` with ``ECO_TOP_SIGNOFF`` a folder that
 holds the extraction and layout of that partial run and the power and IR
 results of ``--only power,ir -D work=top11``, both on this database) passed
 the floorplan check, the scan chains (own chains 451 to 461, 2.2 %; all 50
 chains 4.9 %), the shift simulation (50 of 50 chains, two seeds), the clock
 tree and flat timing (setup +0.034 ns ``clk_core`` and +0.197 ns ``pclk``
-slow, hold +0.035 ns and +0.082 ns fast). The grid margin failed, since the
-folder's ``report.json``, the partial run's, holds no IR figures; it has
-to run again on the full sign-off. ``runs/15-eco1-compare-top11.txt`` is
+slow, hold +0.035 ns and +0.082 ns fast). The grid margin failed there,
+since that folder's ``report.json``, the partial run's, holds no IR
+figures; run again on the full sign-off's folder (``make
+eco1-grid-margin``) it passed: IR 0.660 % of VDD at 1.25 times the
+peak-search power, electromigration 51.14 % of the DC limit at worst (top,
+VSS Metal1). ``runs/15-eco1-compare-top11.txt`` is
 ``make eco1-compare``'s table for this database. Its latest ``clk_core``
 register arrives at 3.512 ns at the slow corner (3.466 ns on the fourth
 database, 3.310 ns in 1.0), so the skew over the top's registers is 0.674
@@ -351,10 +362,11 @@ measured.
 Not run or open
 ---------------
 
-- One ``make signoff`` with the ECO's steps to its end. The full ECO
-  sign-off, DRC and LVS included, ran on the fourth database, not on the
-  one that the stage at commit bb1e176 builds (``build/top11``; a second
-  run of the stage, ``build/top13``, built it again to the byte).
+- One ``make signoff`` with the ECO's steps to its end. The database that
+  the stage at commit bb1e176 builds (``build/top11``; a second run of the
+  stage, ``build/top13``, built it again to the byte) is signed off on its
+  own: full sign-off and ``--release`` SIGNOFF PASS, own checks passing.
+- ``make handoff`` has not built the 1.1 views from that database.
 - The fourth database's difference (439 nets unrouted against 440) has no
   known cause.
 - The ``clk_core`` skew grew from 0.473 to 0.629 ns over the top's

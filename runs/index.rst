@@ -560,3 +560,13 @@ where the run stopped before global or detailed routing.
      - 0
      - 992,061 um2
      - 15-eco1.rst
+   * - ECO 1.1, stage at commit bb1e176 (``build/top11``), full sign-off ``--record -j 12``, 183 min
+     - tse_top
+     - SIGNOFF PASS, 31 checks (rebuilt, faults and record not applicable; record wrote the figures), DRC with the main and extra rules in 11,028 s, LVS 11 of 11; own checks pass
+     - +0.034 ns (sign-off)
+     - 0
+     - +0.035 ns (sign-off)
+     - 0
+     - 0
+     - 992,061 um2
+     - 15-eco1.rst

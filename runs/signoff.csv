@@ -45,16 +45,16 @@ tse_top_eco1,bench_search_beats,236
 tse_top_eco1,bench_search_cycles,526
 tse_top_eco1,bench_search_end_ns,66116.2
 tse_top_eco1,bench_search_start_ns,62152.5
-tse_top_eco1,cell_area_um2,992089
+tse_top_eco1,cell_area_um2,992061
 tse_top_eco1,core_area_um2,7.39785e+06
 tse_top_eco1,die_area_um2,7.84451e+06
 tse_top_eco1,excepted_endpoints,12672
 tse_top_eco1,exceptions,8
-tse_top_eco1,hold_slack_ns,0.04471
+tse_top_eco1,hold_slack_ns,0.035054
 tse_top_eco1,max_delays_ns,67.5
 tse_top_eco1,period_ns,7.5
-tse_top_eco1,power_mw,160.097
-tse_top_eco1,setup_slack_ns,0.071263
+tse_top_eco1,power_mw,160.121
+tse_top_eco1,setup_slack_ns,0.034301
 tse_top_eco1,synth_cells,33220
 tse_top_eco1,timed_endpoints,43322
-tse_top_eco1,wire_length_um,5.45525e+06
+tse_top_eco1,wire_length_um,5.4601e+06

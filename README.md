@@ -41,9 +41,12 @@ but the 28 over pins left blocked: on the same 1.0 databases it rerouted
 449 nets (302 new, 138 whose pins changed, 9 moved), and
 `--only slack,frozen,equiv,goals` on that database (`build/top11`) passed
 slack (setup +0.034 ns, hold +0.035 ns), frozen and equivalence, with
-`goals`' size targets met (runs/15). Its full sign-off and one
-`make signoff` through the ECO steps have not yet run to their end at
-that commit. A `make signoff` in a fresh clone at commit b98c4e0 rebuilt
+`goals`' size targets met. Its full sign-off, `signoff run
+signoff/tse_top_eco1.toml -D work=top11 --record -j 12`, gave SIGNOFF PASS
+in 183 min (31 checks, DRC with the kit's extra rules in 11,028 s among
+them), `--release` gave SIGNOFF PASS, and the own checks pass on it
+(runs/15). One `make signoff` through the ECO steps has not yet run at
+that commit, so release 1.1 is not declared. A `make signoff` in a fresh clone at commit b98c4e0 rebuilt
 release 1.0 to the byte (SIGNOFF PASS at both levels, own checks passing)
 and was stopped at the ECO's sign-off. Release 1.0 below keeps its figures
 and commit.
@@ -60,8 +63,8 @@ b98c4e0, `build/top3`) unless its row names commit bb1e176 (`build/top11`).
 | search time | at most 530 cycles | 526 cycles | ECO sign-off bench, `test=workload` | met |
 | crossings | `RESULT` qualified by the search-end synchronizer | 11 of 11, the new entry `qualified` | ECO sign-off `crossings` | met |
 | mutants and coverage on the patched copy | 26 of 30, 14 of 20 in control; 90 % | 26 of 30 and 18 of 20; 100 % lines and branches | ECO sign-off | met |
-| DRC with the kit's extra rules, LVS | pass | DRC 0 markers over 862 rules (main and extra) in 10,359 s; LVS 11 of 11 | ECO sign-off `drc`, `lvs` | met |
-| ECO size targets | set before the run: at most 345 cells added, 0 moved, 0 resized, 500 nets rerouted | commit bb1e176: 302 added, 0 moved, 0 resized, 0 removed, 449 nets rerouted (at b98c4e0: 680) | ECO sign-off `frozen` figures and `goals`, `--only slack,frozen,equiv,goals -D work=top11` | met in that partial run; the full sign-off of that database has not run to its end |
+| DRC with the kit's extra rules, LVS | pass | commit bb1e176: DRC 0 markers, main and extra rules, in 11,028 s; LVS 11 of 11; at b98c4e0: 862 rules, 0 markers in 10,359 s, LVS 11 of 11 | ECO sign-off `drc`, `lvs` (`-D work=top11 --record -j 12`, SIGNOFF PASS in 183 min) | met |
+| ECO size targets | set before the run: at most 345 cells added, 0 moved, 0 resized, 500 nets rerouted | commit bb1e176: 302 added, 0 moved, 0 resized, 0 removed, 449 nets rerouted (at b98c4e0: 680) | ECO sign-off `frozen` figures and `goals` (`-D work=top11`, full run and `--release`) | met |
 | release bar on the ECO database | `signoff run --release` passes | commit bb1e176: SIGNOFF PASS, 32 checks (rebuilt and faults not applicable), DRC with the main rules (a release of over 10,000 cells leaves the extra ones out), 29 min; at b98c4e0: FAIL on `goals` (680 nets) and `record` (no row yet) | `signoff run signoff/tse_top_eco1.toml -D work=top11 --release -j 4` | met |
 | hand-off 1.1 | `make handoff` builds the 1.1 views | 72 files, 15 of 15 inputs as sign-off read them, readback, grid, pins and chains pass, built with `HANDOFF_VERDICTS="PASS FAIL"` since the ECO's sign-off is not PASS | `make handoff` into a folder of its own | built, not from a signed-off database |
 | scan chains and shift on the ECO database | within 10 %, every chain returns its pattern | own chains 451 to 461 (2.2 %), all 50 chains 4.9 %; shift 50 of 50, two seeds (the same at b98c4e0 and bb1e176) | `make eco1-own` | met |
@@ -177,9 +180,9 @@ machine; at commit fbee6e2, before the ECO, it took 13 minutes.
 
 Release 1.1:
 
-- One `make signoff` with the ECO's steps has not yet finished (above),
-  and the full ECO sign-off of the database that the stage at commit
-  bb1e176 builds has not run to its end. A second run of that stage
+- One `make signoff` with the ECO's steps has not yet run to its end
+  (above). The database that the stage at commit bb1e176 builds is signed
+  off on its own (SIGNOFF PASS, `build/top11`). A second run of that stage
   (`build/top13`) built its database again to the byte (sha256
   6ef811d86a6be5a4...).
 - Setup slack at the top is +0.034 ns on that database (+0.071 ns at
