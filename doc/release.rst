@@ -103,8 +103,9 @@ them) from this database with ``HANDOFF_VERDICTS="PASS FAIL"``, because
 its sign-off is not PASS, so the views are for review, not for release.
 
 Not run for release 1.1: the ECO's sign-off and own checks inside one
-``make signoff``, and the hand-off of the 1.1 views from the database that
-the stage at commit bb1e176 builds.
+``make signoff``. The hand-off of the 1.1 views from the database that
+the stage at commit bb1e176 builds was built (72 files, manifest PASS with
+both sign-offs PASS) but is not a release before that run.
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~

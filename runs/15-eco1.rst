@@ -366,7 +366,10 @@ Not run or open
   the stage at commit bb1e176 builds (``build/top11``; a second run of the
   stage, ``build/top13``, built it again to the byte) is signed off on its
   own: full sign-off and ``--release`` SIGNOFF PASS, own checks passing.
-- ``make handoff`` has not built the 1.1 views from that database.
+- ``make handoff`` built the 1.1 views from that database at commit
+  6e57505 (72 files, 15 of 15 inputs, both sign-offs PASS, readback, grid
+  margin, pins and chains passing, manifest PASS, 11 min), into a folder under
+  /var/cache; they are not a release until one ``make signoff`` has run.
 - The fourth database's difference (439 nets unrouted against 440) has no
   known cause.
 - The ``clk_core`` skew grew from 0.473 to 0.629 ns over the top's

@@ -66,7 +66,7 @@ b98c4e0, `build/top3`) unless its row names commit bb1e176 (`build/top11`).
 | DRC with the kit's extra rules, LVS | pass | commit bb1e176: DRC 0 markers, main and extra rules, in 11,028 s; LVS 11 of 11; at b98c4e0: 862 rules, 0 markers in 10,359 s, LVS 11 of 11 | ECO sign-off `drc`, `lvs` (`-D work=top11 --record -j 12`, SIGNOFF PASS in 183 min) | met |
 | ECO size targets | set before the run: at most 345 cells added, 0 moved, 0 resized, 500 nets rerouted | commit bb1e176: 302 added, 0 moved, 0 resized, 0 removed, 449 nets rerouted (at b98c4e0: 680) | ECO sign-off `frozen` figures and `goals` (`-D work=top11`, full run and `--release`) | met |
 | release bar on the ECO database | `signoff run --release` passes | commit bb1e176: SIGNOFF PASS, 32 checks (rebuilt and faults not applicable), DRC with the main rules (a release of over 10,000 cells leaves the extra ones out), 29 min; at b98c4e0: FAIL on `goals` (680 nets) and `record` (no row yet) | `signoff run signoff/tse_top_eco1.toml -D work=top11 --release -j 4` | met |
-| hand-off 1.1 | `make handoff` builds the 1.1 views | 72 files, 15 of 15 inputs as sign-off read them, readback, grid, pins and chains pass, built with `HANDOFF_VERDICTS="PASS FAIL"` since the ECO's sign-off is not PASS | `make handoff` into a folder of its own | built, not from a signed-off database |
+| hand-off 1.1 | `make handoff` builds the 1.1 views | commit 6e57505, database of bb1e176 (`build/top11`): 72 files, 15 of 15 inputs as sign-off read them, both sign-offs PASS, readback, grid margin, pins and chains pass, manifest PASS, in 11 min; at b98c4e0 it needed `HANDOFF_VERDICTS="PASS FAIL"` | `make handoff HANDOFF_TOP_ODB=build/top11/... HANDOFF_DIR=` a folder of its own | built from a signed-off database |
 | scan chains and shift on the ECO database | within 10 %, every chain returns its pattern | own chains 451 to 461 (2.2 %), all 50 chains 4.9 %; shift 50 of 50, two seeds (the same at b98c4e0 and bb1e176) | `make eco1-own` | met |
 | clock tree of the ECO database | skew under 0.35 ns, no flop over 150 um (aims) | commit bb1e176: `clk_core` skew 0.674 ns, 17 `clk_core` flops over 150 um; at b98c4e0: 0.629 ns, 16; 1.0: 0.473 ns, 16; `pclk` 0.233 ns and 511 flops over 150 um in all three | `make eco1-own` | **missed**, and worse than 1.0 |
 | power and IR at the peak-workload search | IR within 1 % (locked) | IR 5.28 mV (0.44 %) | ECO sign-off `power`, `ir` | met |
