@@ -112,10 +112,13 @@ Changes from release 1.0
 
 - ``RESULT`` at 0x01C, which read 0 in release 1.0.
 - ``clk_core`` and ``pclk`` each have new leaf buffers (6 and 4) for the
-  new registers. They hang from the nets above released leaves, which
-  made some released ``clk_core`` registers later (``cfg_data[4]`` at
-  3.466 ns against 3.310 ns for the latest register in 1.0), so the
-  ``clk_core`` skew over the top's registers grew from 0.473 to 0.629 ns.
+  new registers. Four of the ``clk_core`` leaves hang, two each, from two
+  nets whose loads lie 450 to 600 um from their drivers, which made the
+  93 released registers under those nets 0.14 to 0.20 ns later
+  (``cfg_data[4]`` at 3.512 ns against 3.310 ns for the latest register
+  in 1.0), so the ``clk_core`` skew over the top's registers grew from
+  0.473 to 0.674 ns (runs/15, Why the released clk_core registers came
+  later).
 - The 12 ``clk_core`` chains hold 460 or 461 registers and the 6 ``pclk``
   chains 451 or 452 (446 to 459 before). Scan ports and chain order at the
   ports are unchanged.

@@ -355,9 +355,39 @@ lists the latest ``clk_core`` registers (run by hand, not committed) names
 a ``sg13g2_buf_4`` that the 1.0 closing round put on its clock
 (``eco_clock_buffer_327397``, ``eco_clock_buffer_527399``), then registers
 on ``clkbuf_leaf_340_clk_core_regs`` and on the new leaves
-``eco1_clock_leaf_2`` and ``_3`` at 3.36 ns; how far the new leaves on the
-parent net ``clknet_6_50_0_clk_core_regs`` make these later was not
-measured.
+``eco1_clock_leaf_2`` and ``_3`` at 3.36 ns.
+
+Why the released clk_core registers came later
+----------------------------------------------
+
+``runs/15-clock-shift.tcl`` lists the clock arrival at every register of a
+routed top at the slow corner, and ``runs/15-clock-shift.py`` compares two
+such lists. Run on the 1.0 top (the fifth one-piece run) and on the ECO
+database ``build/top11``, each with its sign-off's extraction, it gives
+``runs/15-clock-shift.txt``: of 8,285 released registers, 114 came later by
+more than 0.05 ns and none earlier. They are the 93 registers under the
+two nets ``clknet_6_48_0_clk_core_regs`` (+0.139 to +0.151 ns) and
+``clknet_6_50_0_clk_core_regs`` (+0.175 to +0.203 ns; ``cfg_data[4]`` is
+the +0.203), and the 27 ``pclk`` registers of ``clknet_2_2_0_pclk_regs``
+(+0.04 to +0.05 ns). Each of the two ``clk_core`` nets is driven by a
+``sg13g2_buf_16`` at about (2,250, 1,265) um whose six released leaves lie
+450 to 600 um west of it, and the stage hung two new leaves on each
+(``eco1_clock_leaf_2`` and ``_3``, ``_4`` and ``_5``), each a
+``sg13g2_buf_16`` like its sibling. Two more input pins of 0.016 pF and
+their branches (0.036 and 0.027 pF of wire) on those long nets took the
+slew at the released leaves' inputs from 0.19 to 0.23 ns to 0.35 to 0.46
+ns and their arrival from 2.93 to 2.95 ns to 3.02 to 3.08 ns, and the
+leaves' own delay grew with the slower input, so that their registers
+came 0.14 to 0.20 ns later. Two of the four new leaves carry 1 and 3
+registers.
+
+So the skew comes from where the stage hangs its leaves, not from the
+routing of released wires. The stage picks the nearest released leaf whose
+parent has fewer than 8 sinks and copies its cell. A leaf chosen by the
+delay that it adds to its parent's other loads, a smaller cell for a leaf
+of one to three registers, or new registers hung on a released leaf with
+room would each load these nets less; none was tried, since the stage is
+the one that ``make signoff`` runs for release 1.1.
 
 Not run or open
 ---------------
@@ -372,7 +402,8 @@ Not run or open
   /var/cache; they are not a release until one ``make signoff`` has run.
 - The fourth database's difference (439 nets unrouted against 440) has no
   known cause.
-- The ``clk_core`` skew grew from 0.473 to 0.629 ns over the top's
-  registers (above); the smaller leaf buffer beside its parent's route was
-  not tried.
+- The ``clk_core`` skew grew from 0.473 to 0.674 ns over the top's
+  registers, since two new leaves on each of two long parent nets slowed
+  the released leaves beside them (above); no other choice of leaf was
+  tried.
 - The bench checks ``RESULT`` against ``BUSY`` only to within an APB read.

@@ -189,10 +189,15 @@ Release 1.1:
   b98c4e0, +0.143 ns in 1.0) on the released path `load_word_q[2]` to
   `cfg_data[6]`, whose wire was one of the 9 released wires that routing
   moved.
-- The ECO's new leaves hang from the nets above released leaves, which
-  made released `clk_core` registers later by up to 0.16 ns and raised
-  the `clk_core` skew from 0.473 to 0.629 ns. A smaller leaf buffer close
-  to its parent's route would load the parent less; it was not tried.
+- The ECO's new leaves raised the `clk_core` skew over the top's
+  registers from 0.473 to 0.674 ns. Two new `sg13g2_buf_16` leaves on each
+  of two parent nets, whose loads lie 450 to 600 um from their drivers,
+  took the slew at the six released leaves on each from about 0.2 to
+  0.35-0.46 ns, and their 93
+  registers came 0.14 to 0.20 ns later (runs/15, Why the released clk_core
+  registers came later). A leaf chosen by the delay that it adds to its
+  parent, a smaller cell for a leaf of one to three registers, or the new
+  registers on a released leaf with room were not tried.
 - The bench checks that `RESULT` changes with `BUSY` only to within the
   three pclk cycles of an APB read, since the interface gives no latency
   for `BUSY` to test against exactly.
