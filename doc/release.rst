@@ -40,72 +40,67 @@ with the released wires held in place (runs/15).
      - 302 added (56 registers), none of the released cells moved, resized
        or removed
    * - nets rerouted
-     - 449 on the database of the stage at commit bb1e176 (302 new, 138
-       whose pins changed, 9 released wires moved); 680 on the fourth
-       database (commit b98c4e0)
+     - 449 (302 new, 138 whose pins changed, 9 released wires moved); 680
+       on the fourth database (commit b98c4e0), whose stage left new cells
+       under released wires
 
-Release 1.1 is not signed off. ``signoff run signoff/tse_top_eco1.toml
--D work=top3 -j 6`` on the ECO database built at commit b98c4e0 on the
-fifth one-piece run's 1.0 databases (``build/top3``, sha256
-f752b25ce3be7e27...) ran for 2 h 53 min and passed 30 checks, DRC with
-the kit's main and extra rules (862 rules, no marker) among them. It
-failed ``goals``, since sign-off counted 680 nets rerouted against the 500
-set before the run, and ``record``, since the configuration had no
-recorded figures; ``signoff run --release`` on the same database failed
-on the same two (29 min). The router had moved 225 released wires to
-reach new pins under them. The stage at commit bb1e176 built, on the same
-1.0 databases, a database (``build/top11``, sha256 6ef811d86a6be5a4...)
-with 449 nets rerouted, on which ``--only slack,frozen,equiv,goals``
-passed slack (setup +0.034 ns, hold +0.035 ns), frozen and equivalence,
-and ``goals`` passed its size targets. Its full sign-off (``-D work=top11
---record -j 12``) gave SIGNOFF PASS in 183 min, DRC with the kit's main
-and extra rules among its 31 checks (11,028 s); ``--release`` gave SIGNOFF
-PASS (32 checks, 29 min); and the own checks pass on it (grid margin 0.660
-% of VDD at 1.25 times the peak-search power, electromigration 51.14 % at
-worst). One ``make signoff`` through the ECO steps has not run at that
-commit, so release 1.1 is not declared. The figures below are the fourth
-database's.
+Release 1.1 is the layout that ``make signoff`` rebuilds at commit
+a31eaac. One ``make signoff`` in a fresh clone at that commit, with
+``build/`` an empty link under /var/cache, ran for 6 h 46 min (runs/15,
+Seventh one-piece run). It rebuilt release 1.0's databases to the byte and
+gave SIGNOFF PASS at ``tse_slice`` (30 checks) and ``tse_top`` (31 checks),
+the 1.0 own checks passed, the ECO stage built its database (sha256
+6ef811d86a6be5a4..., the database that ``build/top11`` had signed off on
+its own), ``signoff run signoff/tse_top_eco1.toml -j 12`` gave SIGNOFF
+PASS (32 checks, DRC with the kit's main and extra rules in 12,062 s and
+LVS among them), and the own checks passed on the ECO database. In the
+same clone ``signoff run --release`` gave SIGNOFF PASS on the ECO database
+(32 checks, 31 min) and on the slice (30 checks, 12 min), and ``make
+handoff`` built the 1.1 views (72 files, 15 of 15 inputs as sign-off read
+them, the ``tse_slice`` and ``tse_top_eco1`` sign-offs PASS, GDS readback,
+grid margin, pins and chains pass, manifest PASS, in 5 min).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0
-     - release 1.1 (ECO database)
+     - release 1.1
    * - setup slack, ``func``, slow
      - +0.143 ns
-     - +0.071 ns
+     - +0.034 ns
    * - hold slack, ``func``, fast
      - +0.045 ns
-     - +0.045 ns
+     - +0.035 ns
    * - power at the peak-workload search
      - 159.55 mW
-     - 160.10 mW
+     - 160.12 mW
    * - IR drop, VDD
      - 5.28 mV (0.44 %)
      - 5.28 mV (0.44 %)
    * - cell area, wire length
      - 985,315 um2, 5,410,658 um
-     - 992,089 um2, 5,455,253 um
+     - 992,061 um2, 5,460,097 um
    * - mutants, coverage
      - 26 of 30 and 18 of 20, 100 %
      - 26 of 30 and 18 of 20, 100 % (patched copy)
    * - grid margin at 1.25 x, worst electromigration
      - 0.661 % VDD, 50.08 %
-     - 0.660 % VDD, 50.48 % (top VSS Metal1)
+     - 0.660 % VDD, 51.14 % (top VSS Metal1)
+   * - ``clk_core`` skew over the top's registers, slow
+     - 0.473 ns
+     - 0.674 ns
 
-The own checks (``make eco1-own``) pass on the ECO database: the floorplan
-check, scan chains and shift (50 of 50 chains, two seeds), clock-tree
-figures, flat timing and the grid margin. ``make eco1-compare`` gives the
-figures beside release 1.0's (``runs/15-eco1-compare.txt``). ``make
-handoff`` built the 1.1 views (72 files, 15 of 15 inputs as sign-off read
-them) from this database with ``HANDOFF_VERDICTS="PASS FAIL"``, because
-its sign-off is not PASS, so the views are for review, not for release.
+The own checks (``make eco1-own``) passed on the ECO database: the
+floorplan check, scan chains and shift (50 of 50 chains, two seeds),
+clock-tree figures, flat timing and the grid margin. ``make
+eco1-compare`` gives the figures beside release 1.0's
+(``runs/15-eco1-compare.txt``).
 
-Not run for release 1.1: the ECO's sign-off and own checks inside one
-``make signoff``. The hand-off of the 1.1 views from the database that
-the stage at commit bb1e176 builds was built (72 files, manifest PASS with
-both sign-offs PASS) but is not a release before that run.
+Open for release 1.1: the ``clk_core`` skew over the top's registers
+(0.674 ns against the aim of 0.35 ns), and the bench, which checks
+``RESULT`` against ``BUSY`` only to within one APB read (README, Open
+items).
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -122,12 +117,15 @@ Changes from release 1.0
 - The 12 ``clk_core`` chains hold 460 or 461 registers and the 6 ``pclk``
   chains 451 or 452 (446 to 459 before). Scan ports and chain order at the
   ports are unchanged.
-- Setup slack of ``clk_core`` at the top fell from +0.143 to +0.071 ns on
+- Setup slack of ``clk_core`` at the top fell from +0.143 to +0.034 ns on
   the same released path (``load_word_q[2]`` to ``cfg_data[6]``). Its cells
-  are unchanged, but its data path is 0.065 ns slower on the new
-  extraction beside the ECO's wires, and its clocks arrive about 0.13 ns
-  later at both ends.
-
+  are unchanged. Both of its clocks come later, the launch by 0.147 ns and
+  the capture by 0.159 ns (their leaves hang from the two nets above),
+  which gains 0.012 ns; its data path is 0.122 ns slower, 0.082 ns of it
+  at the ``sg13g2_a22oi_1`` that drives ``_20972_``, a wire that the stage
+  did not reroute and that carries 0.011 pF more beside the ECO's wires
+  (``report_checks`` on both databases with their sign-off extractions,
+  ``runs/15-setup-path.txt``).
 
 Release 1.0
 -----------

@@ -178,7 +178,7 @@ leaf hangs from the net above a released leaf (two of them from
 parent wire's extension, up to 289 um, load that net; a smaller leaf buffer
 beside the parent's route would load it less, which was not tried.
 
-``runs/15-eco1-compare.txt`` is ``make eco1-compare``'s table of the own
+``runs/15-eco1-compare-top3.txt`` is ``make eco1-compare``'s table of the own
 checks on both databases. ``runs/tse_top_eco1.png`` (``make eco1-picture``)
 shows the spine around the ECO, routing hidden, with the ECO's added cells
 in green and the new registers in yellow; it is now the picture of the
@@ -389,17 +389,88 @@ of one to three registers, or new registers hung on a released leaf with
 room would each load these nets less; none was tried, since the stage is
 the one that ``make signoff`` runs for release 1.1.
 
+Seventh one-piece run: commit a31eaac
+-------------------------------------
+
+One ``make signoff`` in a fresh clone of commit a31eaac, with ``build/`` an
+empty link to ``/var/cache/tse-fresh7``, started at 17:50 and ended at
+00:37 the next day (6 h 46 min). It stops at the first failure, and it ran to its end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (time at its end)
+     - result
+   * - slice to GDS with its two ECO rounds (18:40), views (``slice-abstract``)
+     - database equal to the fifth and sixth runs' to the byte (sha256
+       762fd1db6551fa2b...)
+   * - slice sign-off beside the top's layout (19:43)
+     - SIGNOFF PASS, 30 checks: setup +0.151 ns, hold +0.056 ns, power
+       25.67 mW
+   * - top to GDS with its two ECO rounds (20:24)
+     - ``eco2`` database equal to the fifth run's to the byte (sha256
+       8baf10e40fbc71bc...)
+   * - top sign-off beside the patched copy's synthesis (20:44)
+     - SIGNOFF PASS, 31 checks: setup +0.143 ns, hold +0.045 ns, power
+       159.55 mW, record 22 of 22
+   * - the 1.0 own checks beside the ECO stage (21:02)
+     - four-state reset, both floorplan checks, scan chains and shift at
+       both levels, clock tree, flat timing and the grid margin (0.661 % of
+       VDD, 0.615 % of VSS at 1.25 times the peak-search power) pass; the
+       ECO database (written 20:57, GDS 21:01) equals ``build/top11``'s to
+       the byte (sha256 6ef811d86a6be5a4...): 302 cells added, 449 nets
+       rerouted
+   * - ECO sign-off, ``signoff run signoff/tse_top_eco1.toml -j 12`` (00:23)
+     - SIGNOFF PASS in 200 min, 32 checks (``rebuilt`` and ``faults`` not
+       applicable): DRC with the kit's main and extra rules in 12,062 s,
+       LVS 11 of 11, equivalence 6 of 6, frozen 6 of 6, bench 16 of 16,
+       ``goals`` 6 of 6, ``record`` 22 of 22; setup +0.034 ns, hold +0.035
+       ns, 160.12 mW
+   * - own checks on the ECO database, ``make eco1-own`` (00:37)
+     - the floorplan check, scan chains (own chains 451 to 461, 2.2 %; all
+       50 chains 4.9 %), shift (50 of 50 chains, two seeds), clock tree
+       (``clk_core`` skew 0.674 ns slow against the aim of 0.35 ns, which
+       the check reports), flat timing (setup +0.034 ns ``clk_core`` and
+       +0.197 ns ``pclk`` slow, hold +0.035 and +0.082 ns fast) and the grid
+       margin (0.660 % of VDD and 0.616 % of VSS at 1.25 times the
+       peak-search power, electromigration 51.14 % of the DC limit at
+       worst, top VSS Metal1) pass
+
+Beside its ECO sign-off, in the same clone and on the same databases:
+
+- ``signoff run signoff/tse_top_eco1.toml --release -j 4 --out`` a folder of
+  its own: SIGNOFF PASS, 32 checks (``rebuilt`` and ``faults`` not
+  applicable), ``goals`` 6 of 6 and ``record`` 22 of 22, DRC with the kit's
+  main rules (a release of over 10,000 cells leaves the extra ones out), in
+  31 min.
+- ``signoff run signoff/tse_slice.toml --release -j 4 --out`` a folder of its
+  own: SIGNOFF PASS, 30 checks, in 12 min.
+- ``make handoff HANDOFF_RELEASE=1.0``: 72 files, 15 of 15 inputs as
+  sign-off read them, both 1.0 sign-offs PASS, GDS readback, grid margin, pins
+  and chains pass, manifest PASS, in 4 min.
+
+After it, ``make handoff`` (release 1.1) built 72 files, 15 of 15 inputs as
+sign-off read them, the ``tse_slice`` and ``tse_top_eco1`` sign-offs PASS,
+GDS readback, grid margin, pins and chains pass, manifest PASS, in 5 min.
+
+The worst setup path of the ECO database is the released path
+``load_word_q[2]`` to ``cfg_data[6]``, +0.034 ns at the slow corner
+against +0.143 ns in release 1.0 (``runs/15-setup-path.tcl`` on both
+databases, each with its sign-off's extraction, gives
+``runs/15-setup-path.txt``). Its launch clock comes 0.147 ns later and its
+capture clock 0.159 ns later, both leaves hanging from the two parent nets
+above, which gains 0.012 ns. Its data path is 0.122 ns slower: 0.082 ns at
+the ``sg13g2_a22oi_1`` that drives ``_20972_``, whose wire the stage did
+not reroute and which carries 0.011 pF more beside the ECO's wires, and
+0.032 ns at the two buffers beside it, the rest 0.005 ns a cell or less.
+``runs/15-eco1-compare.txt`` is
+``make eco1-compare``'s table from this run.
+
 Not run or open
 ---------------
 
-- One ``make signoff`` with the ECO's steps to its end. The database that
-  the stage at commit bb1e176 builds (``build/top11``; a second run of the
-  stage, ``build/top13``, built it again to the byte) is signed off on its
-  own: full sign-off and ``--release`` SIGNOFF PASS, own checks passing.
-- ``make handoff`` built the 1.1 views from that database at commit
-  6e57505 (72 files, 15 of 15 inputs, both sign-offs PASS, readback, grid
-  margin, pins and chains passing, manifest PASS, 11 min), into a folder under
-  /var/cache; they are not a release until one ``make signoff`` has run.
+- A second one-piece run of release 1.1; the stage built its database to
+  the byte three times (``build/top11``, ``build/top13``, the seventh run).
 - The fourth database's difference (439 nets unrouted against 440) has no
   known cause.
 - The ``clk_core`` skew grew from 0.473 to 0.674 ns over the top's

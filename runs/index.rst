@@ -570,3 +570,23 @@ where the run stopped before global or detailed routing.
      - 0
      - 992,061 um2
      - 15-eco1.rst
+   * - make signoff, seventh run (commit a31eaac, fresh clone), 6 h 46 min
+     - all
+     - SIGNOFF PASS at ``tse_slice`` (30 checks), ``tse_top`` (31) and ``tse_top_eco1`` (32, DRC with the extra rules in 12,062 s); own checks pass on both top databases; every database equal to the byte to the one signed off before
+     - +0.151 ns slice; top +0.143 ns; ECO +0.034 ns (sign-off)
+     - 0
+     - +0.056 ns slice; top +0.045 ns; ECO +0.035 ns (sign-off)
+     - 0
+     - 0 at every level
+     - top 985,315 um2; ECO 992,061 um2
+     - 15-eco1.rst
+   * - the seventh run's ECO database, ``--release -j 4``, 31 min; its slice, ``--release -j 4``, 12 min
+     - tse_top_eco1, tse_slice
+     - SIGNOFF PASS, 32 checks (rebuilt and faults not applicable), DRC with the main rules; slice SIGNOFF PASS, 30 checks
+     - +0.034 ns (sign-off)
+     - 0
+     - +0.035 ns (sign-off)
+     - 0
+     - 0
+     - 992,061 um2
+     - 15-eco1.rst

@@ -27,51 +27,45 @@ model and bench changes are the patch `eco/release-1.1.patch`, which
 against the 1.0 routed top, equivalence with the patched netlist and the
 kit's extra DRC rules.
 
-Release 1.1 is not yet signed off by one `make signoff`. The ECO stage at
-commit b98c4e0, run on the fifth one-piece run's 1.0 databases (which
-`make signoff` rebuilds to the byte), gave a database on which
-`signoff run signoff/tse_top_eco1.toml` passed 30 checks, DRC with the
-kit's extra rules (862 rules, 2 h 53 min) and LVS among them, and failed
-two: `goals`, since 680 nets were rerouted against the 500 set before the
-run, and `record`, since the configuration had no recorded figures yet.
-The router had moved 225 released wires to reach new cells whose pins lay
-under them. The stage at commit bb1e176 moves such cells to places where
-their access points are free and routes with every released wire FIXED
-but the 28 over pins left blocked: on the same 1.0 databases it rerouted
-449 nets (302 new, 138 whose pins changed, 9 moved), and
-`--only slack,frozen,equiv,goals` on that database (`build/top11`) passed
-slack (setup +0.034 ns, hold +0.035 ns), frozen and equivalence, with
-`goals`' size targets met. Its full sign-off, `signoff run
-signoff/tse_top_eco1.toml -D work=top11 --record -j 12`, gave SIGNOFF PASS
-in 183 min (31 checks, DRC with the kit's extra rules in 11,028 s among
-them), `--release` gave SIGNOFF PASS, and the own checks pass on it
-(runs/15). One `make signoff` through the ECO steps has not yet run at
-that commit, so release 1.1 is not declared. A `make signoff` in a fresh clone at commit b98c4e0 rebuilt
-release 1.0 to the byte (SIGNOFF PASS at both levels, own checks passing)
-and was stopped at the ECO's sign-off. Release 1.0 below keeps its figures
-and commit.
+Release 1.1 is the layout that `make signoff` rebuilds at commit a31eaac;
+the commits after it change only documents, run records and the
+diagnostic scripts in runs/. One `make signoff` in a fresh clone at that
+commit, with `build/` an empty link under /var/cache, rebuilt release 1.0
+to the byte, gave SIGNOFF PASS at `tse_slice` (30 checks) and `tse_top`
+(31 checks), built the ECO database (equal to the byte to the one signed
+off on its own before, `build/top11`), gave SIGNOFF PASS at
+`tse_top_eco1` (32 checks, DRC with the kit's extra rules and LVS among
+them), and every own check passed on both top databases, in 6 h 46 min
+(runs/15, Seventh one-piece run). `signoff run --release` passes on the
+ECO database and on the slice from that run, and `make handoff` built the
+1.1 views from it. Still open: the `clk_core` skew over the top's
+registers is 0.674 ns against the aim of 0.35 ns (1.0: 0.473 ns), and the
+bench checks `RESULT` against `BUSY` only to within one APB read (Open
+items). Release 1.0 below keeps its figures and commit.
 
-In the table below a figure is that of the fourth ECO database (commit
-b98c4e0, `build/top3`) unless its row names commit bb1e176 (`build/top11`).
+Figures below come from the seventh one-piece run (`make signoff` in a
+fresh clone at commit a31eaac) unless the row says otherwise; its ECO
+database is the one that runs/15 names `build/top11` (commit
+bb1e176), to the byte.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| `RESULT` function | the register as specified, reset rules included | bench 16 of 16 items with `RESULT` read after every search in all 12 runs, a core reset at every pclk offset from the end beat to `BUSY` clearing, and `CYCLES` saturated; every run fails on the 1.0 RTL | ECO sign-off `bench`; `make eco-bench` | met |
+| `RESULT` function | the register as specified, reset rules included | bench 16 of 16 items with `RESULT` read after every search in all 12 runs, a core reset at every pclk offset from the end beat to `BUSY` clearing, and `CYCLES` saturated; every run fails on the 1.0 RTL | ECO sign-off `bench` in `make signoff`; `make eco-bench` | met |
 | equivalence | the ECO database against the patched RTL's netlist | 6 of 6 items | ECO sign-off `equiv` | met |
 | frozen 1.0 top | pins, pin order, outline, placement and clock tree kept, exceptions listed | 6 of 6 items, 66 clock-tree changes allowed by the listed exceptions | ECO sign-off `frozen` | met |
-| ECO timing | no negative slack in either mode | commit bb1e176: setup +0.034 ns (`load_word_q[2]` to `cfg_data[6]`, a released path whose wire was one of the 9 moved), hold +0.035 ns fast (new scan hop); at b98c4e0: setup +0.071 ns `clk_core` and +0.173 ns `pclk` slow (1.0: +0.143 and +0.293), hold +0.045 ns fast | ECO sign-off `slack` (`-D work=top11`, partial) and, at b98c4e0, `make eco1-own` flat timing | met |
+| ECO timing | no negative slack in either mode | sign-off setup +0.034 ns slow (`load_word_q[2]` to `cfg_data[6]`, a released path whose wire was one of the 9 moved), hold +0.035 ns fast (new scan hop `result_cycles[7]` to `result_candidates[1]`); flat setup +0.034 ns `clk_core` and +0.197 ns `pclk` slow, hold +0.035 ns and +0.082 ns fast | ECO sign-off `slack`; `make eco1-own` flat timing | met |
 | search time | at most 530 cycles | 526 cycles | ECO sign-off bench, `test=workload` | met |
 | crossings | `RESULT` qualified by the search-end synchronizer | 11 of 11, the new entry `qualified` | ECO sign-off `crossings` | met |
 | mutants and coverage on the patched copy | 26 of 30, 14 of 20 in control; 90 % | 26 of 30 and 18 of 20; 100 % lines and branches | ECO sign-off | met |
-| DRC with the kit's extra rules, LVS | pass | commit bb1e176: DRC 0 markers, main and extra rules, in 11,028 s; LVS 11 of 11; at b98c4e0: 862 rules, 0 markers in 10,359 s, LVS 11 of 11 | ECO sign-off `drc`, `lvs` (`-D work=top11 --record -j 12`, SIGNOFF PASS in 183 min) | met |
-| ECO size targets | set before the run: at most 345 cells added, 0 moved, 0 resized, 500 nets rerouted | commit bb1e176: 302 added, 0 moved, 0 resized, 0 removed, 449 nets rerouted (at b98c4e0: 680) | ECO sign-off `frozen` figures and `goals` (`-D work=top11`, full run and `--release`) | met |
-| release bar on the ECO database | `signoff run --release` passes | commit bb1e176: SIGNOFF PASS, 32 checks (rebuilt and faults not applicable), DRC with the main rules (a release of over 10,000 cells leaves the extra ones out), 29 min; at b98c4e0: FAIL on `goals` (680 nets) and `record` (no row yet) | `signoff run signoff/tse_top_eco1.toml -D work=top11 --release -j 4` | met |
-| hand-off 1.1 | `make handoff` builds the 1.1 views | commit 6e57505, database of bb1e176 (`build/top11`): 72 files, 15 of 15 inputs as sign-off read them, both sign-offs PASS, readback, grid margin, pins and chains pass, manifest PASS, in 11 min; at b98c4e0 it needed `HANDOFF_VERDICTS="PASS FAIL"` | `make handoff HANDOFF_TOP_ODB=build/top11/... HANDOFF_DIR=` a folder of its own | built from a signed-off database |
-| scan chains and shift on the ECO database | within 10 %, every chain returns its pattern | own chains 451 to 461 (2.2 %), all 50 chains 4.9 %; shift 50 of 50, two seeds (the same at b98c4e0 and bb1e176) | `make eco1-own` | met |
-| clock tree of the ECO database | skew under 0.35 ns, no flop over 150 um (aims) | commit bb1e176: `clk_core` skew 0.674 ns, 17 `clk_core` flops over 150 um; at b98c4e0: 0.629 ns, 16; 1.0: 0.473 ns, 16; `pclk` 0.233 ns and 511 flops over 150 um in all three | `make eco1-own` | **missed**, and worse than 1.0 |
-| power and IR at the peak-workload search | IR within 1 % (locked) | IR 5.28 mV (0.44 %) | ECO sign-off `power`, `ir` | met |
-| one `make signoff` with the ECO steps | SIGNOFF PASS at `tse_slice`, `tse_top`, `tse_top_eco1`, own checks pass | at commit b98c4e0: `tse_slice` PASS (30), `tse_top` PASS (31), 1.0 own checks pass, 1.0 databases equal to the byte; stopped at the ECO's sign-off | fresh clone, `build/` an empty link under /var/cache | open |
-| CI with the ECO's function checks | passes, near 20 minutes | 8 of 8 steps in 18 min 21 s at commit b98c4e0 (fresh clone, empty HOME) | `.ci/run` | met |
+| DRC with the kit's extra rules, LVS | pass | DRC 0 markers, main and extra rules, in 12,062 s; LVS 11 of 11 | ECO sign-off `drc`, `lvs` (SIGNOFF PASS in 200 min) | met |
+| ECO size targets | set before the run: at most 345 cells added, 0 moved, 0 resized, 500 nets rerouted | 302 added, 0 moved, 0 resized, 0 removed, 449 nets rerouted (302 new, 138 whose pins changed, 9 released wires moved; at commit b98c4e0: 680) | ECO sign-off `frozen` figures and `goals` | met |
+| release bar on the ECO database | `signoff run --release` passes | SIGNOFF PASS, 32 checks (`rebuilt` and `faults` not applicable), `goals` 6 of 6, `record` 22 of 22, DRC with the main rules (a release of over 10,000 cells leaves the extra ones out), 31 min; the slice's SIGNOFF PASS, 30 checks, 12 min | `signoff run signoff/tse_top_eco1.toml --release -j 4` and `signoff/tse_slice.toml --release -j 4`, each with an `--out` of its own, in the same clone | met |
+| hand-off 1.1 | `make handoff` builds the 1.1 views | 72 files, 15 of 15 inputs as sign-off read them, the `tse_slice` and `tse_top_eco1` sign-offs PASS, GDS readback, grid margin, pins and chains pass, manifest PASS, in 5 min | `make handoff` in the same clone after the run | met |
+| scan chains and shift on the ECO database | within 10 %, every chain returns its pattern | own chains 451 to 461 (2.2 %), all 50 chains 4.9 %; shift 50 of 50, two seeds | `make eco1-own` in `make signoff` | met |
+| clock tree of the ECO database | skew under 0.35 ns, no flop over 150 um (aims) | `clk_core` skew 0.674 ns slow (0.413 ns fast), 17 `clk_core` flops over 150 um; `pclk` 0.233 ns, 511 flops over 150 um; 1.0: 0.473 ns and 16; two new leaves on each of two long parent nets made 93 released registers 0.14 to 0.20 ns later (runs/15) | `make eco1-own` | **missed**, and worse than 1.0 |
+| power and IR at the peak-workload search | IR within 1 % (locked) | 160.12 mW; IR 5.28 mV (0.44 %); at 1.25 times the power 0.660 % of VDD and 0.616 % of VSS, electromigration 51.14 % of the DC limit at worst (top VSS Metal1) | ECO sign-off `power`, `ir`; `make eco1-own` grid margin | met |
+| one `make signoff` with the ECO steps | SIGNOFF PASS at `tse_slice`, `tse_top`, `tse_top_eco1`, own checks pass | seventh run, 6 h 46 min: `tse_slice` PASS (30), `tse_top` PASS (31), `tse_top_eco1` PASS (32, record 22 of 22), own checks pass on both top databases, the 1.0 and ECO databases equal to the byte to those signed off before. The sixth run (commit b98c4e0) was stopped at the ECO's sign-off | fresh clone at commit a31eaac, `build/` an empty link under /var/cache; runs/15 | met |
+| CI with the ECO's function checks | passes, near 20 minutes | passed in 1,228 s at commit a31eaac (the landing's CI); 8 of 8 steps in 18 min 21 s at commit b98c4e0 (fresh clone, empty HOME) | `.ci/run` | met |
 
 ## Release 1.0
 
@@ -180,12 +174,7 @@ machine; at commit fbee6e2, before the ECO, it took 13 minutes.
 
 Release 1.1:
 
-- One `make signoff` with the ECO's steps has not yet run to its end
-  (above). The database that the stage at commit bb1e176 builds is signed
-  off on its own (SIGNOFF PASS, `build/top11`). A second run of that stage
-  (`build/top13`) built its database again to the byte (sha256
-  6ef811d86a6be5a4...).
-- Setup slack at the top is +0.034 ns on that database (+0.071 ns at
+- Setup slack at the top is +0.034 ns on the ECO database (+0.071 ns at
   b98c4e0, +0.143 ns in 1.0) on the released path `load_word_q[2]` to
   `cfg_data[6]`, whose wire was one of the 9 released wires that routing
   moved.
@@ -193,14 +182,19 @@ Release 1.1:
   registers from 0.473 to 0.674 ns. Two new `sg13g2_buf_16` leaves on each
   of two parent nets, whose loads lie 450 to 600 um from their drivers,
   took the slew at the six released leaves on each from about 0.2 to
-  0.35-0.46 ns, and their 93
-  registers came 0.14 to 0.20 ns later (runs/15, Why the released clk_core
-  registers came later). A leaf chosen by the delay that it adds to its
+  0.35-0.46 ns, and their 93 registers came 0.14 to 0.20 ns later
+  (runs/15, Why the released clk_core registers came later). A leaf chosen by the delay that it adds to its
   parent, a smaller cell for a leaf of one to three registers, or the new
   registers on a released leaf with room were not tried.
 - The bench checks that `RESULT` changes with `BUSY` only to within the
   three pclk cycles of an APB read, since the interface gives no latency
   for `BUSY` to test against exactly.
+- The ECO's DRC with the kit's extra rules takes about three hours, most
+  of the ECO's sign-off, in two single-threaded deck parts.
+- The fourth ECO database (commit b98c4e0) unrouted 439 nets where the
+  sixth one-piece run's unrouted 440 from the same inputs; the cause is
+  not known. The stage as released built its database to the byte three
+  times (`build/top11`, `build/top13`, the seventh run).
 
 Release 1.0:
 
