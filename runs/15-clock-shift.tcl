@@ -7,12 +7,7 @@
 #         pin arrival net parent-net
 #         and for each net of NETS: "net NAME driver-arrival x y", then
 #         "load PIN arrival slew x y" a load
-foreach lib $::env(LIBS) { read_liberty $lib }
-read_db $::env(ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] 15-load.tcl]
 set out [open $::env(OUT) w]
 foreach pin [get_pins -hier */CLK] {
   set net [get_nets -of_objects $pin]
