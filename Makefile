@@ -25,8 +25,6 @@ include tests/scan/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/floorplan.mk
-include eco/eco.mk
-include eco/checks.mk
 
 # SIGN-OFF
 signoff-function:
@@ -44,12 +42,8 @@ ci:
 # Rebuilds both levels from the sources to GDS, the ECO rounds and the
 # extractions that they read included, runs the sign-off command at each
 # level and then the project's own checks, and stops at the first failure.
-# Release 1.1 follows: the patched copy's synthesis, the ECO stage on the
-# 1.0 routed top, its sign-off and the own checks on its database.
 # It takes hours and runs outside CI. The slice's sign-off runs beside the
-# top's layout, since the top's levels and power checks read its result,
-# and the 1.0 own checks run beside the ECO stage, which reads only the 1.0
-# databases and the top's sign-off extraction.
+# top's layout, since the top's levels and power checks read its result.
 # TOP_CLOSURE is the top's last ECO round (top-eco or top-eco2), and its flow
 # variant is the database that sign-off and the hand-off read.
 TOP_CLOSURE ?= top-eco2
@@ -59,10 +53,8 @@ signoff: clean
 	$(MAKE) --no-print-directory slice-eco2
 	$(MAKE) --no-print-directory slice-abstract
 	$(MAKE) --no-print-directory -j 2 signoff-slice top-build
-	$(MAKE) --no-print-directory -j 2 signoff-top eco-synth
-	$(MAKE) --no-print-directory -j 2 signoff-own top-eco1
-	$(MAKE) --no-print-directory signoff-eco1
-	$(MAKE) --no-print-directory eco1-own
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-own
 
 top-build:
 	$(MAKE) --no-print-directory top-synth

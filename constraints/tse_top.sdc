@@ -124,8 +124,16 @@ set_input_delay {*}$core_clock -min 0.0 $test_controls
 # RESETS
 set reset_inputs [get_ports {rst_core_n presetn}]
 # Both resets assert asynchronously and are released by synchronizers, so they
-# have no clocked budget. They are bounded by one clk_core period instead.
+# have no clocked budget. Their trees are bounded by one clk_core period.
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+# Each pin must reach its own synchronizer and the other domain's within 5 ns,
+# so that the far clear wins the race against a toggle that the reset flips.
+set reset_synchronizers [get_cells {
+  u_core_reset_sync.first_q* u_core_reset_sync.second_q*
+  u_apb_reset_sync.first_q* u_apb_reset_sync.second_q*
+  u_apb_regs.u_rst_core_sync.stage_q* u_search_ctrl.u_presetn_sync.stage_q*
+}]
+set_max_delay 5.0 -ignore_clock_latency -from $reset_inputs -to $reset_synchronizers
 # A hold check against an unclocked assertion has no meaning.
 set_false_path -hold -from $reset_inputs
 

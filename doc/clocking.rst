@@ -194,11 +194,24 @@ and the netlist hold them as follows.
   ``clk_core``, 20 ns into ``pclk``) and ``set_false_path -hold``. We use no
   clock groups and no full false paths, so each crossing keeps a bound.
 * Each reset pin gets the same form of constraint, 5 ns, to the
-  synchronizer in its domain and to the one in the other domain.
-* Qualified data (terms, table, range, link and the capture status word) is
-  stable for at least two periods of the receiving clock before its
-  qualifier is seen, so a bound of one period covers any skew between its
-  bits.
+  synchronizer in its domain and to the one in the other domain. The rest
+  of each reset tree is bounded by one ``clk_core`` period.
+* Qualified data (terms, table, range, link, the capture status word and the
+  search result) is stable for at least two periods of the receiving clock
+  before its qualifier is seen, so a bound of one period covers any skew
+  between its bits.
+* A reset must not change qualified data while the other domain may still
+  take it, because the reset tree clears the bits at different times. The
+  ``clk_core`` words that ``pclk`` takes (the status word and the search
+  result) therefore have no reset. The status word changes only on a
+  status request, which ``pclk`` sends after it has taken the last word.
+* The ``pclk`` registers that the core copies (terms, table, range and
+  link) return to their reset values on ``presetn``, as the registers
+  require. A copy taken while ``presetn`` clears them is never used,
+  because the core sees the reset through its synchronizer within three
+  ``clk_core`` edges. ``LOADED`` is cleared by the reset, so the next
+  START needs a new LOAD, and the clear drops a START that has not launched
+  or aborts the search before its first candidate beat.
 * The extra toggle stage lets the clear win over a false edge only while the
   reset reaches the far synchronizer less than one receiving period after the
   toggle does. The 5 ns bound on the reset pins keeps that true with room

@@ -440,9 +440,11 @@ than that needs a buffer near the block's pin. Minimum delays are 0 ns.
      - 10 ns
 
 The scan budgets are a quarter of each clock's period. The reset pins have
-no clocked budget. A path from either reset pin is bounded by one
-``clk_core`` period (7.5 ns in ``func``) and has no hold check. Paths
-between the two clocks are bounded by one period of the receiving clock.
+no clocked budget. A path from either reset pin to the reset synchronizer
+of its own domain and to the one in the other domain is bounded by 5 ns,
+the rest of each reset tree by one ``clk_core`` period (7.5 ns in
+``func``), and none has a hold check. Paths between the two clocks are
+bounded by one period of the receiving clock.
 
 Resets
 ------

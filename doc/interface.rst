@@ -232,6 +232,9 @@ capture has wrapped when ``OLDEST > NEWEST``.
   ``NEWEST + 1`` modulo 1,024.
 * A close of any other number sets the sticky ``SEQ_ERR`` status bit and
   restarts the index at that block, which is then the only one held.
+  ``SEQ_ERR`` is set in the same cycle as the restart takes effect, when the
+  block's summary is committed. If an overflow drops the restarting close
+  before that, ``SEQ_ERR`` is set with ``OVERFLOW`` and the emptied index.
 * Summaries are written in the order of their closes, one at a time. Up to two
   closed blocks may wait for their summaries to be written, and each takes 8
   cycles. A close that finds two waiting is dropped: it sets the sticky
@@ -463,8 +466,10 @@ Term registers exist for ``t < NUM_TERMS`` and table words for
        had its last end beat taken, as seen through a synchronizer
 
 ``CAPTURE`` is a copy of the core's index status taken through a handshake,
-so it is consistent but may lag the core by up to about 500 ns. ``VALID`` is 0
-while the index is empty. ``WRAPPED`` is ``VALID and OLDEST > NEWEST``.
+so it is consistent but may lag the core by up to about 500 ns. Every value
+read is a state that the index passed through, in order, and a core reset
+never leaves a mix of two states. ``VALID`` is 0 while the index is empty.
+``WRAPPED`` is ``VALID and OLDEST > NEWEST``.
 
 Search result
 ~~~~~~~~~~~~~

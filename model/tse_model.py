@@ -361,7 +361,7 @@ class Index:
 
 ID_VALUE = 0x5453_4501
 ADDR_ID, ADDR_PARAM, ADDR_CMD, ADDR_STATUS = 0x000, 0x004, 0x008, 0x00C
-ADDR_CAPTURE, ADDR_RANGE, ADDR_LINK = 0x010, 0x014, 0x018
+ADDR_CAPTURE, ADDR_RANGE, ADDR_LINK, ADDR_RESULT = 0x010, 0x014, 0x018, 0x01C
 TERM_BASE, TERM_STRIDE = 0x100, 0x20
 TABLE_BASE = 0x400
 
@@ -403,7 +403,7 @@ class Registers:
 
     def decode(self, address):
         a = address & 0xFFC
-        if a in (ADDR_ID, ADDR_PARAM, ADDR_CMD, ADDR_STATUS, ADDR_CAPTURE, ADDR_RANGE, ADDR_LINK):
+        if a in (ADDR_ID, ADDR_PARAM, ADDR_CMD, ADDR_STATUS, ADDR_CAPTURE, ADDR_RANGE, ADDR_LINK, ADDR_RESULT):
             return (a, None)
         if TERM_BASE <= a < TERM_BASE + TERM_STRIDE * self.num_terms:
             t, reg = divmod(a - TERM_BASE, TERM_STRIDE)
@@ -501,6 +501,9 @@ class Registers:
             return self.range, MASK32
         if kind == ADDR_LINK:
             return self.link, MASK32
+        if kind == ADDR_RESULT:
+            # RESULT depends on core edges, which the bench counts itself.
+            return 0, 0
         if kind == "term":
             t, reg = where
             return self.term[t][reg], MASK32

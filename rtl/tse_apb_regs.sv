@@ -36,7 +36,9 @@ module tse_apb_regs import tse_pkg::*; (
   input  logic                          search_end_toggle,
   input  logic                          status_ack_toggle,
   input  logic [31:0]                   status_word,
-  input  logic                          core_idle
+  input  logic                          core_idle,
+  input  logic [10:0]                   result_candidates,
+  input  logic [15:0]                   result_cycles
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5453_4501;
@@ -327,6 +329,18 @@ module tse_apb_regs import tse_pkg::*; (
     end
   end
 
+  // SEARCH RESULT
+  // Taken with the event that clears BUSY, while the core holds the word.
+  logic [26:0] result_q;
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_q <= '0;
+    end else if (search_end_event) begin
+      result_q <= {result_cycles, result_candidates};
+    end
+  end
+
   // READ DATA
   logic [31:0] read_value;
   logic [31:0] term_value;
@@ -356,6 +370,7 @@ module tse_apb_regs import tse_pkg::*; (
         10'h004: read_value = capture_q;
         10'h005: read_value = {6'b0, range_hi, 6'b0, range_lo};
         10'h006: read_value = {27'b0, link_enable, 2'b0, link};
+        10'h007: read_value = {result_q[26:11], 5'b0, result_q[10:0]};
         default: read_value = '0;
       endcase
     end

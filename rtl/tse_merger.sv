@@ -16,7 +16,8 @@ module tse_merger import tse_pkg::*; (
   output logic                            cand_valid,
   output logic [31:0]                     cand_data,
   input  logic                            cand_ready,
-  output logic                            end_taken
+  output logic                            end_taken,
+  output logic                            candidate_taken
 );
 
   localparam int ENTRY_BITS = 8 + NUM_TERMS + 2;
@@ -179,5 +180,6 @@ module tse_merger import tse_pkg::*; (
   end
 
   assign end_taken = cand_valid && cand_ready && cand_data[31];
+  assign candidate_taken = cand_valid && cand_ready && !cand_data[31];
 
 endmodule

@@ -74,7 +74,12 @@ module tse_search_ctrl import tse_pkg::*; (
   output logic [TABLE_SIZE-1:0]              survive,
 
   // MERGER
-  input  logic                               end_taken
+  input  logic                               end_taken,
+  input  logic                               candidate_taken,
+
+  // SEARCH RESULT
+  output logic [10:0]                        result_candidates,
+  output logic [15:0]                        result_cycles
 );
 
   localparam int TERM_BITS = $clog2(NUM_TERMS);
@@ -533,6 +538,42 @@ module tse_search_ctrl import tse_pkg::*; (
     end
   end
 
+  // SEARCH RESULT
+  // The word has no reset and holds from the end beat to the next START, so
+  // a core reset between the end beat and its capture in pclk leaves it
+  // whole. The START edge counts as the first cycle, so the edge after it
+  // loads 2.
+  logic result_beat_q;
+  logic result_counting_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_beat_q <= 1'b0;
+      result_counting_q <= 1'b0;
+    end else begin
+      result_beat_q <= candidate_taken;
+      if (start_wait_q[0]) begin
+        result_counting_q <= 1'b1;
+      end else if (end_taken) begin
+        result_counting_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_wait_q[0]) begin
+      result_cycles <= 16'd2;
+      result_candidates <= '0;
+    end else if (result_counting_q) begin
+      if (result_cycles != 16'hFFFF) begin
+        result_cycles <= result_cycles + 1'b1;
+      end
+      if (result_beat_q) begin
+        result_candidates <= result_candidates + 1'b1;
+      end
+    end
+  end
+
   // REPORTS TO PCLK
   logic load_active_next;
   logic search_active_next;
@@ -545,7 +586,6 @@ module tse_search_ctrl import tse_pkg::*; (
       load_done_toggle <= 1'b0;
       search_end_toggle <= 1'b0;
       status_ack_toggle <= 1'b0;
-      status_word <= '0;
       core_idle <= 1'b0;
     end else begin
       core_idle <= !load_active_next && !search_active_next;
@@ -564,9 +604,15 @@ module tse_search_ctrl import tse_pkg::*; (
           status_ack_toggle <= !status_ack_toggle;
         end
       end
-      if (status_request_event) begin
-        status_word <= {2'b0, overflow, seq_err, wrapped, index_valid, oldest, 6'b0, newest};
-      end
+    end
+  end
+
+  // STATUS WORD
+  // No reset, so that a core reset while pclk takes the word can't tear it.
+  // It changes only on a request, which pclk sends after taking the last one.
+  always_ff @(posedge clk) begin
+    if (status_request_event) begin
+      status_word <= {2'b0, overflow, seq_err, wrapped, index_valid, oldest, 6'b0, newest};
     end
   end
 

@@ -81,6 +81,7 @@ module tse_sum_builder (
   // Slot 0 is the summary being sent, slot 1 the one waiting behind it.
   logic [1:0]   slot_valid_q;
   logic [1:0]   slot_restart_q;
+  logic [1:0]   slot_seq_err_q;   // restart by an out-of-order close
   logic [1:0]   slot_commit_q;
   logic [127:0] slot_bitmap_q [2];
   logic [31:0]  slot_min_q [2];
@@ -97,6 +98,9 @@ module tse_sum_builder (
   logic         accept;
   logic         target;
   logic         close_restart;
+  logic         close_seq_err;
+  logic         seq_err_pending;
+  logic         commit_seq_err_q;
 
   assign in_sequence = chain_valid_q && (close_block == last_block_q + 10'd1);
   assign pop = slot_valid_q[0] && (phase_q == 3'd7);
@@ -104,6 +108,13 @@ module tse_sum_builder (
   assign accept = close_valid && !overflow_now;
   assign target = pop ? slot_valid_q[1] : slot_valid_q[0];
   assign close_restart = !in_sequence;
+  assign close_seq_err = chain_valid_q && !in_sequence;
+
+  // SEQ_ERR is set by the commit that restarts the index, so that a status
+  // copy never shows it beside the index from before the restart. An
+  // overflow that drops such a close first sets it with the emptied index.
+  assign seq_err_pending = |(slot_valid_q & slot_commit_q & slot_seq_err_q)
+                           || (|commit_stage_q && commit_seq_err_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,10 +125,15 @@ module tse_sum_builder (
     end else if (overflow_now) begin
       chain_valid_q <= 1'b0;
       overflow <= 1'b1;
-    end else if (accept) begin
-      chain_valid_q <= 1'b1;
-      last_block_q <= close_block;
-      if (chain_valid_q && !in_sequence) begin
+      if (seq_err_pending) begin
+        seq_err <= 1'b1;
+      end
+    end else begin
+      if (accept) begin
+        chain_valid_q <= 1'b1;
+        last_block_q <= close_block;
+      end
+      if (commit_now && commit_seq_err_q) begin
         seq_err <= 1'b1;
       end
     end
@@ -127,17 +143,20 @@ module tse_sum_builder (
     if (!rst_n) begin
       slot_valid_q <= '0;
       slot_restart_q <= '0;
+      slot_seq_err_q <= '0;
       slot_commit_q <= '0;
       phase_q <= '0;
     end else begin
       if (pop) begin
         slot_valid_q <= {1'b0, slot_valid_q[1]};
         slot_restart_q[0] <= slot_restart_q[1];
+        slot_seq_err_q[0] <= slot_seq_err_q[1];
         slot_commit_q[0] <= slot_commit_q[1];
       end
       if (accept) begin
         slot_valid_q[target] <= 1'b1;
         slot_restart_q[target] <= close_restart;
+        slot_seq_err_q[target] <= close_seq_err;
         slot_commit_q[target] <= 1'b1;
       end
       if (overflow_now) begin
@@ -248,6 +267,7 @@ module tse_sum_builder (
       commit_block_q <= '0;
       commit_links_q <= '0;
       commit_restart_q <= 1'b0;
+      commit_seq_err_q <= 1'b0;
     end else begin
       if (overflow_now) begin
         commit_stage_q <= '0;
@@ -258,6 +278,7 @@ module tse_sum_builder (
         commit_block_q <= slot_block_q[0];
         commit_links_q <= slot_links_q[0];
         commit_restart_q <= slot_restart_q[0];
+        commit_seq_err_q <= slot_seq_err_q[0];
       end
     end
   end

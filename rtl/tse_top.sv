@@ -158,6 +158,8 @@ module tse_top import tse_pkg::*; (
   logic                         status_ack_toggle;
   logic [31:0]                  status_word;
   logic                         core_idle;
+  logic [10:0]                  result_candidates;
+  logic [15:0]                  result_cycles;
 
   tse_apb_regs u_apb_regs (
     .pclk                  (pclk),
@@ -190,7 +192,9 @@ module tse_top import tse_pkg::*; (
     .search_end_toggle     (search_end_toggle),
     .status_ack_toggle     (status_ack_toggle),
     .status_word           (status_word),
-    .core_idle             (core_idle)
+    .core_idle             (core_idle),
+    .result_candidates     (result_candidates),
+    .result_cycles         (result_cycles)
   );
 
   // SEARCH CONTROLLER
@@ -220,6 +224,7 @@ module tse_top import tse_pkg::*; (
   logic [NUM_TERMS-1:0][127:0] term_masks;
   logic [TABLE_SIZE-1:0]      survive;
   logic                       end_taken;
+  logic                       candidate_taken;
 
   tse_search_ctrl u_search_ctrl (
     .clk                   (clk_core),
@@ -282,7 +287,10 @@ module tse_top import tse_pkg::*; (
     .newer_hi              (newer_hi),
     .term_masks            (term_masks),
     .survive               (survive),
-    .end_taken             (end_taken)
+    .end_taken             (end_taken),
+    .candidate_taken       (candidate_taken),
+    .result_candidates     (result_candidates),
+    .result_cycles         (result_cycles)
   );
 
   // LEVEL-1 SCAN AND SUPERBLOCK SRAMS
@@ -368,8 +376,9 @@ module tse_top import tse_pkg::*; (
     .res_last   (res_last),
     .cand_valid (cand_valid),
     .cand_data  (cand_data),
-    .cand_ready (cand_ready),
-    .end_taken  (end_taken)
+    .cand_ready      (cand_ready),
+    .end_taken       (end_taken),
+    .candidate_taken (candidate_taken)
   );
 
   // SLICES

@@ -2,16 +2,12 @@
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # RELEASES
-# 1.0 is the top that make signoff closes. 1.1 adds the RESULT register by
-# an ECO on that routed top, in the flow variant eco1, and reads its package
-# from the patched sources that the variant was built from.
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_TOP_VARIANT_1.0 = $(TOP_FINAL_VARIANT)
-HANDOFF_TOP_VARIANT_1.1 = eco1
-HANDOFF_TOP_RUN_1.0 = tse_top
-HANDOFF_TOP_RUN_1.1 = tse_top_eco1
-HANDOFF_TOP_PACKAGE_1.0 = rtl/tse_pkg.sv
-HANDOFF_TOP_PACKAGE_1.1 = build/eco1/src/rtl/tse_pkg.sv
+# Release 1.2 is the top that make signoff closes. Releases 1.0 and 1.1 are
+# built at the commit that the README names.
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_TOP_VARIANT_1.2 = $(TOP_FINAL_VARIANT)
+HANDOFF_TOP_RUN_1.2 = tse_top
+HANDOFF_TOP_PACKAGE_1.2 = rtl/tse_pkg.sv
 
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff/$(HANDOFF_RELEASE)
 HANDOFF_TEST ?= $(HANDOFF_ROOT)/build/handoff-test/$(HANDOFF_RELEASE)
@@ -102,7 +98,7 @@ handoff_manifest = python3 $(HANDOFF_SCRIPTS)/manifest.py --root $(HANDOFF_ROOT)
 # from an earlier database. The release is checked first because an empty
 # one would name the folder of every release.
 handoff_release_known = test -n "$(HANDOFF_TOP_VARIANT_$(HANDOFF_RELEASE))" || \
-  { echo "handoff: HANDOFF_RELEASE must be 1.0 or 1.1, not '$(HANDOFF_RELEASE)'"; exit 1; }
+  { echo "handoff: HANDOFF_RELEASE must be 1.2, not '$(HANDOFF_RELEASE)'"; exit 1; }
 
 handoff:
 	@$(handoff_release_known)

@@ -148,4 +148,12 @@ reason = "range and link, refused while a search runs and copied by clk_core on 
 [[crossing]]
 scheme = "qualified"
 from = ["u_search_ctrl.status_word"]
-reason = "capture status word, held in clk_core after a status request and taken by pclk after the acknowledge toggle is synchronized"
+reason = "capture status word, which has no reset and changes only on a status request, taken by pclk after the acknowledge toggle is synchronized"
+
+# The search result is held in clk_core from the end beat to the next START,
+# and pclk takes it on the synchronized search-end event, which comes only
+# after the end beat and before another START can be accepted.
+[[crossing]]
+scheme = "qualified"
+from = ["u_search_ctrl.result_cycles", "u_search_ctrl.result_candidates"]
+reason = "search result word, held in clk_core from the end beat until the next START and taken by pclk on the synchronized search-end event"

@@ -9,6 +9,7 @@ module tse_top_tb;
 
   localparam int DEPTH = 65536;
   localparam longint SYNC_EDGES = 3;                // START toggle synchronizer, outside the search count
+  localparam string CASE_FOLDER = "tests/cases/";   // from the repository root
 
   // OPERATIONS
   localparam logic [7:0] OP_END        = 8'h00;
@@ -29,6 +30,7 @@ module tse_top_tb;
   localparam logic [7:0] OP_BEATS      = 8'h10;
   localparam logic [7:0] OP_TEST_MODE  = 8'h11;
   localparam logic [7:0] OP_APB_FIRST  = 8'h12;   // APB reset, then a write from the first edge after it
+  localparam logic [7:0] OP_RESULT     = 8'h13;
   localparam logic [7:0] OP_CYCLE      = 8'h20;
   localparam logic [7:0] OP_JUNK       = 8'h21;
   localparam logic [7:0] OP_CORE_FIRST = 8'h22;   // a cycle held over the release of rst_core_n
@@ -217,6 +219,62 @@ module tse_top_tb;
     endcase
   end
 
+  // SEARCH RESULT
+  // The word is predicted from the edges seen here. The end beat leaves it pending until the case
+  // reads RESULT with BUSY clear, the next START is accepted, or a reset decides it.
+  localparam logic [11:0] ADDR_RESULT = 12'h01C;
+  localparam logic [11:0] ADDR_CMD = 12'h008;
+  localparam longint START_TAKEN_EDGES = 4;          // three synchronizer stages and the edge detect
+  localparam longint CYCLES_LIMIT = 65535;
+  localparam int TAKE_EDGES = 2;                     // a core reset from this pclk edge on keeps the word
+
+  logic [31:0] result_word = '0;                    // last word reported to pclk
+  logic [31:0] result_pending = '0;
+  bit result_waiting = 1'b0;
+  bit result_reportable = 1'b0;
+  longint result_start_edge = 0;
+  int edges_after_end = 0;
+  int late_resets [6] = '{0, 0, 0, 0, 0, 0};         // core resets after an end beat, by pclk edges
+  int late_taken = 0;
+
+  task automatic result_start(input longint setup_edge);
+    if (result_waiting) begin
+      result_word = result_pending;
+      result_waiting = 1'b0;
+    end
+    result_start_edge = setup_edge + START_TAKEN_EDGES;
+    result_reportable = 1'b1;
+  endtask
+
+  task automatic result_end(input longint edge_number, input int candidates);
+    longint cycles;
+    cycles = edge_number - result_start_edge + 1;
+    if (cycles > CYCLES_LIMIT) cycles = CYCLES_LIMIT;
+    result_pending = {16'(cycles), 5'b0, 11'(candidates)};
+    result_waiting = 1'b1;
+    edges_after_end = 0;
+  endtask
+
+  always @(posedge pclk) if (result_waiting) edges_after_end++;
+
+  always @(negedge rst_core_n) begin
+    if (result_waiting) begin
+      late_resets[edges_after_end < 5 ? edges_after_end : 5]++;
+      if (edges_after_end >= TAKE_EDGES) begin
+        result_word = result_pending;
+        late_taken++;
+      end
+      result_waiting = 1'b0;
+    end
+    result_reportable = 1'b0;
+  end
+
+  always @(negedge presetn) begin
+    result_word = '0;
+    result_waiting = 1'b0;
+    result_reportable = 1'b0;
+  end
+
   task automatic check_completeness();
     int missing = 0;
     for (int b = 0; b < 1024; b++) begin
@@ -246,6 +304,8 @@ module tse_top_tb;
       ended = 1'b1;
       end_edge = core_edge;
       end_ns = $realtime + 0.1;
+      if (result_reportable) result_end(end_edge, beats);
+      result_reportable = 1'b0;
       return;
     end
     block = int'(data[9:0]);
@@ -307,6 +367,7 @@ module tse_top_tb;
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               input bit checked, input bit mark, input bit release_reset,
                               output logic [31:0] rdata, output logic error);
+    longint setup_edge;
     @(negedge pclk);
     apb_sel = 1'b1;
     apb_enable = 1'b0;
@@ -315,6 +376,7 @@ module tse_top_tb;
     apb_wdata = write ? wdata : $urandom;
     if (release_reset) #1 presetn = 1'b1;
     @(apb_pre);
+    setup_edge = core_edge;
     if (checked && apb_ready !== 1'b0) fail($sformatf("apb_ready high in the setup phase at %h", address));
     @(negedge pclk);
     apb_enable = 1'b1;
@@ -327,6 +389,8 @@ module tse_top_tb;
       marked = 1'b1;
     end
     if (checked && apb_ready !== 1'b1) fail($sformatf("apb_ready low in the access phase at %h", address));
+    if (write && address[11:2] == ADDR_CMD[11:2] && wdata[1:0] == 2'b10 && error === 1'b0 && presetn)
+      result_start(setup_edge);
     @(negedge pclk);
     apb_sel = 1'b0;
     apb_enable = 1'b0;
@@ -376,6 +440,10 @@ module tse_top_tb;
           if (!capture_done) fail("capture program did not finish");
           if (armed && !ended && (arm_flags & ARM_MAYBE) == 0)
             fail($sformatf("search %0d never ended", search_number));
+          if (late_resets.sum() != 0)
+            $display("RESULT resets after an end beat by pclk edges 0 to 5: %0d %0d %0d %0d %0d %0d, kept %0d",
+                     late_resets[0], late_resets[1], late_resets[2], late_resets[3], late_resets[4],
+                     late_resets[5], late_taken);
           return;
         end
         OP_WRITE: begin
@@ -482,6 +550,18 @@ module tse_top_tb;
           if (error !== c[0])
             fail($sformatf("line %0d: write %h to %h: slverr %b, expected %b", pc, b, a[11:0], error, c[0]));
         end
+        // The case reads RESULT only once BUSY has cleared or a reset has decided the report.
+        OP_RESULT: begin
+          if (result_waiting) begin
+            result_word = result_pending;
+            result_waiting = 1'b0;
+          end
+          apb_transfer(1'b0, ADDR_RESULT, '0, 1'b1, 1'b0, 1'b0, rdata, error);
+          if (error !== 1'b0) fail($sformatf("line %0d: read of RESULT refused", pc));
+          if (rdata !== result_word)
+            fail($sformatf("line %0d: RESULT read %h, expected %h (CYCLES %0d, CANDIDATES %0d)",
+                           pc, rdata, result_word, result_word[31:16], result_word[10:0]));
+        end
         default: fail($sformatf("control line %0d: unknown operation %h", pc, op_of(word)));
       endcase
       pc++;
@@ -577,8 +657,8 @@ module tse_top_tb;
       $finish;
     end
     foreach (flags[i]) flags[i] = 1'b0;
-    $readmemh({"tests/cases/", test_name, ".ctl.hex"}, ctl_prog);
-    $readmemh({"tests/cases/", test_name, ".cap.hex"}, cap_prog);
+    $readmemh({CASE_FOLDER, test_name, ".ctl.hex"}, ctl_prog);
+    $readmemh({CASE_FOLDER, test_name, ".cap.hex"}, cap_prog);
     if (op_of(ctl_prog[0]) !== OP_HEADER || op_of(cap_prog[0]) !== OP_HEADER) begin
       $display("BENCH ERROR case files for %s are missing or damaged", test_name);
       errors++;

@@ -18,7 +18,7 @@ OP_END, OP_WRITE, OP_READ, OP_POLL = 0x00, 0x01, 0x02, 0x03
 OP_IDLE, OP_SIGNAL, OP_WAIT = 0x04, 0x06, 0x07
 OP_READY, OP_ARM, OP_EXPECT, OP_WAIT_END = 0x08, 0x09, 0x0A, 0x0B
 OP_WAIT_VALID, OP_RESET, OP_RESET_WAIT, OP_FIGURE = 0x0C, 0x0D, 0x0E, 0x0F
-OP_BEATS, OP_TEST_MODE, OP_APB_FIRST = 0x10, 0x11, 0x12
+OP_BEATS, OP_TEST_MODE, OP_APB_FIRST, OP_RESULT = 0x10, 0x11, 0x12, 0x13
 OP_CYCLE, OP_JUNK, OP_CORE_FIRST, OP_HEADER = 0x20, 0x21, 0x22, 0xFF
 
 ARM_ABORT, ARM_MAYBE = 1, 2
@@ -317,6 +317,12 @@ class Case:
         self.regs.locked = False
         self.regs.core_idle = True
         self.poll_status(reads=END_READS)
+        self.result()
+
+    def result(self):
+        """Read RESULT against the word that the bench predicts. The last search must have cleared
+        BUSY, met a reset or be held by cand_ready low, so that no report is under way."""
+        self.ctl_op(OP_RESULT)
 
     def search(self, lo, hi, link_en=False, link=0, ready=(1, 256), views=None, optional=(),
                timeout=6000, mark=False, during=None):
@@ -498,9 +504,11 @@ def case_workload():
     assert len(probe.level1(config, 0, 1023)) == 64
     assert all(config.masks[t] for t in range(NUM_TERMS) if t != 5)
 
-    # Configuration and LOAD go on while the capture runs.
+    # Configuration, LOAD and the first RESULT read go on while the capture runs, which keeps the
+    # measured search where it was.
     case.configure(terms, table)
     case.load()
+    case.result()
     for n, records in enumerate(plan):
         case.block(n, records)
     case.sync()
@@ -528,6 +536,7 @@ def case_workload():
         case.reset(RESET_APB)
         case.ctl_op(OP_WAIT_END, 4000)
         case.poll_status()
+        case.result()
     case.configure([term_window(0, m.MASK32)], table_low(lambda h: h & 1))
     case.load()
     case.search(0, 1023, timeout=4000)
@@ -541,6 +550,7 @@ def case_workload():
     case.write(m.ADDR_CMD, 2, refused=False)
     case.ctl_op(OP_RESET_WAIT)
     case.after_reset(RESET_CORE)
+    case.result()
     case.poll_status()
     case.sync()
     for n in range(300, 306):
@@ -640,9 +650,10 @@ def register_checks(case):
             case.read(m.term_address(t, reg))
     for w in range(case.regs.table_words):
         case.read(m.table_address(w))
-    unlisted = (0x01C, 0x020, 0x0FC, 0x118, 0x11C, 0x1F8, TERM_END, 0x3FC, TABLE_END, 0x800, 0xFFC)
+    unlisted = (0x020, 0x0FC, 0x118, 0x11C, 0x1F8, TERM_END, 0x3FC, TABLE_END, 0x800, 0xFFC)
     for address in unlisted:
         case.read(address)
+    case.result()
 
     # Read-back with every bit set, then with a pattern, then back to reset
     rw = [m.ADDR_RANGE, m.ADDR_LINK]
@@ -665,10 +676,11 @@ def register_checks(case):
         case.write(address, reset_value, refused=False)
 
     # Read-only and unlisted addresses take writes without an error and keep their values
-    for address in (m.ADDR_ID, m.ADDR_PARAM, m.ADDR_STATUS, m.ADDR_CAPTURE) + unlisted:
+    for address in (m.ADDR_ID, m.ADDR_PARAM, m.ADDR_STATUS, m.ADDR_CAPTURE, m.ADDR_RESULT) + unlisted:
         case.write(address, m.MASK32, refused=False)
     for address in (m.ADDR_ID, m.ADDR_PARAM, m.ADDR_STATUS) + unlisted:
         case.read(address)
+    case.result()
 
     # Address bits 1:0 are ignored
     case.write(m.ADDR_RANGE | 2, 0x0123_0045, refused=False)
@@ -1139,6 +1151,7 @@ def case_closes():
     # A core reset clears both sticky bits
     case.drain()
     case.reset(RESET_CORE)
+    case.result()
     case.poll_status()
     case.sync()
     case.block(5, [tagged("restart")])
@@ -1153,8 +1166,12 @@ def case_closes():
 
 # BACK-PRESSURE
 
+# 65,536 core cycles of 7.5 ns are 24,576 pclk cycles of 20 ns.
+STALL_CYCLES = 24_600
+
+
 def case_backpressure():
-    case = Case("backpressure", seed=66, watchdog_us=400)
+    case = Case("backpressure", seed=66, watchdog_us=1000)
     rng = case.rng
     TAG = 0x0BAC_0000
     for n in range(128):
@@ -1169,13 +1186,24 @@ def case_backpressure():
         case.search(0, 127, ready=(2, chance), timeout=60000)
     case.search(10, 100, link_en=True, link=2, ready=(2, 90), timeout=30000)
 
-    # Ready held low until the candidate has waited, then released
+    # Ready held low until the candidate has waited, then released. RESULT keeps the last word
+    # while the search runs.
     def hold():
         case.ctl_op(OP_WAIT_VALID, 2000)
         case.idle(30)
+        case.result()
         case.set_ready(2, 200)
 
     case.search(0, 127, ready=(0, 0), during=hold, timeout=30000)
+
+    # A stream held back for longer than CYCLES can count, which then reads 65,535
+    def stall():
+        case.ctl_op(OP_WAIT_VALID, 2000)
+        case.result()
+        case.idle(STALL_CYCLES)
+        case.set_ready(1)
+
+    case.search(0, 127, ready=(0, 0), during=stall)
     case.end()
     return case
 
@@ -1207,10 +1235,12 @@ def case_core_reset():
     case.regs.core_reset = True
     case.regs.core_idle = False
     case.read_status()
+    case.result()
     case.write(m.ADDR_CMD, 1, refused=True)
     case.write(m.ADDR_CMD, 2, refused=True)
     case.ctl_op(OP_RESET_WAIT)
     case.after_reset(RESET_CORE)
+    case.result()
     case.poll_status()
     case.read(m.ADDR_RANGE)
     case.read(m.ADDR_LINK)
@@ -1232,6 +1262,7 @@ def case_core_reset():
     case.junk()
     case.ctl_op(OP_RESET_WAIT)
     case.after_reset(RESET_CORE)
+    case.result()
     case.block(500, [case.record(address=TAG)], tight=True)
     small_capture(case, 501, 19, TAG)
     case.poll_status()
@@ -1249,6 +1280,7 @@ def case_core_reset():
     case.start()
     case.ctl_op(OP_WAIT_VALID, 2000)
     case.reset(RESET_CORE)
+    case.result()
     case.set_ready(1)
     case.poll_status()
     case.quiet()
@@ -1264,6 +1296,7 @@ def case_core_reset():
     case.write(m.ADDR_CMD, 2, unchecked=True)
     case.ctl_op(OP_RESET_WAIT)
     case.after_reset(RESET_CORE)
+    case.result()
     case.poll_status()
     case.quiet(60)
 
@@ -1273,6 +1306,7 @@ def case_core_reset():
     case.write(m.ADDR_CMD, 1, refused=False)
     case.idle(4)
     case.reset(RESET_CORE)
+    case.result()
     case.poll_status()
     case.quiet(60)
     case.sync()
@@ -1299,14 +1333,45 @@ def case_core_reset():
     # One more search makes the count odd again before the last reset
     case.search(200, 203)
     case.reset(RESET_CORE)
+    case.result()
     case.poll_status()
     case.quiet()
     small_capture(case, 300, 4, TAG)
     case.sync()
     case.load()
     case.search(0, 1023)
+    late_core_resets(case, TAG)
     case.end()
     return case
+
+
+# Delays from the end beat to the fall of rst_core_n. Steps of 1.5 ns put resets in every pclk
+# cycle up to the fourth edge after the end beat, at phases from 0.15 ns after a pclk edge to
+# 0.35 ns before one, and never on an edge.
+LATE_RESET_DELAYS = [1_000 + 1_500 * k for k in range(48)]
+
+
+def late_core_resets(case, tag):
+    """A core reset after each search's end beat, before BUSY clears. The bench counts the pclk edges
+    from the end beat to the reset and expects the search's word from the second edge on. Each
+    search has one candidate more than the last, and every other one follows a search of block 0
+    alone, so a kept word never equals a taken one and the number of searches since the reset is
+    odd and even in turn."""
+    for step, delay in enumerate(LATE_RESET_DELAYS):
+        small_capture(case, 0, step + 2, tag)
+        case.sync()
+        case.load()
+        if step % 2:
+            case.search(0, 0)
+        case.set_range(0, 1023)
+        case.arm(case.expected(0, 1023))
+        case.write(m.ADDR_CMD, 2, refused=False)
+        case.ctl_op(OP_WAIT_END, 2000)
+        case.reset(RESET_CORE, delay_ps=delay, wait=False)
+        case.ctl_op(OP_RESET_WAIT)
+        case.after_reset(RESET_CORE)
+        case.result()
+        case.poll_status()
 
 
 # APB RESET
@@ -1321,13 +1386,15 @@ def case_apb_reset():
     case.configure(terms, table)
     case.load()
 
-    # Abort with the candidate held: that candidate, then the end beat with bit 30
-    case.set_range(0, 1023)
+    # Abort with the candidate held: that candidate, then the end beat with bit 30. RESULT returns
+    # to 0 from the word of the search before, and the aborted search reports nothing.
+    case.search(0, 1023)
     case.set_ready(0, 0)
     case.arm(case.expected(0, 1023), flags=ARM_ABORT)
     case.start()
     case.ctl_op(OP_WAIT_VALID, 2000)
     case.reset(RESET_APB)
+    case.result()
     case.regs.core_idle = False
     case.read_status()
     case.read(m.ADDR_RANGE)
@@ -1342,6 +1409,7 @@ def case_apb_reset():
     case.ctl_op(OP_BEATS, 1)
     case.regs.core_idle = True
     case.poll_status()
+    case.result()
     case.poll_capture()
 
     # The reset configuration loads and finds nothing
@@ -1357,15 +1425,18 @@ def case_apb_reset():
     case.start()
     case.idle(4)
     case.reset(RESET_APB)
+    case.result()
     case.ctl_op(OP_WAIT_END, 4000)
     case.set_ready(1)
     case.poll_status()
+    case.result()
 
     # Reset while a LOAD runs: it is cancelled and no LOADED appears
     case.configure(terms, table)
     case.write(m.ADDR_CMD, 1, refused=False)
     case.idle(3)
     case.reset(RESET_APB)
+    case.result()
     case.poll_status()
     case.quiet(80)
 
@@ -1403,6 +1474,7 @@ def case_apb_reset():
         for _ in range(searches):
             case.search(0, 1023)
         case.reset(RESET_APB)
+        case.result()
         case.poll_status()
         case.quiet()
     case.configure(terms, table)
@@ -1431,6 +1503,8 @@ def case_both_resets():
     case.sync()
     case.configure(terms, table)
     case.load()
+    case.search(0, 29)
+    case.load()
     go = case.new_flag()
     case.cap_wait(go)
     views = [case.index.snapshot()]
@@ -1451,6 +1525,7 @@ def case_both_resets():
     case.junk()
     case.ctl_op(OP_RESET_WAIT)
     case.after_reset(RESET_BOTH)
+    case.result()
     case.set_ready(1)
     case.poll_status()
     for address in (m.ADDR_RANGE, m.ADDR_LINK, m.term_address(0, 0), m.table_address(0)):
@@ -1459,15 +1534,16 @@ def case_both_resets():
     case.sync()
     case.quiet()
 
-    def prepare():
+    def prepare(blocks=8):
         if not case.index.valid:
-            small_capture(case, 0, 8, TAG)
+            small_capture(case, 0, blocks, TAG)
             case.sync()
         case.configure(terms, table)
 
     def settle(kind):
         case.ctl_op(OP_RESET_WAIT)
         case.after_reset(kind)
+        case.result()
         case.set_ready(1)
         case.poll_status()
         case.quiet(50)
@@ -1505,13 +1581,14 @@ def case_both_resets():
             command(kind, 2, delay)
             settle(kind)
 
-        # Search end crossing back
-        for delay in range(0, 110_000, 10_000):
-            prepare()
+        # Search end crossing back. The range grows by a block each time, so that RESULT shows
+        # whether a core reset kept the search's word.
+        for step, delay in enumerate(range(0, 110_000, 10_000)):
+            prepare(16)
             case.load()
-            case.set_range(0, 7)
+            case.set_range(0, 3 + step)
             case.set_ready(1)
-            case.arm(case.expected(0, 7))
+            case.arm(case.expected(0, 3 + step))
             case.write(m.ADDR_CMD, 2, refused=False)
             case.ctl_op(OP_WAIT_END, 2000)
             case.reset(kind, delay_ps=delay, wait=False)
@@ -1557,6 +1634,7 @@ def case_test_mode():
     case.cap_wait(go)
     case.ctl_op(OP_RESET_WAIT)
     case.after_reset(RESET_CORE)
+    case.result()
     case.cycle_op(case.record(address=FIRST, link=1), close=700, op=OP_CORE_FIRST)
     small_capture(case, 701, 7, TAG, link=1)
     case.poll_status()

@@ -176,6 +176,11 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(regs.read(m.ADDR_PARAM)[0], 8)
         self.assertEqual(regs.read(0x200)[0], 0)
 
+    def test_result_is_read_only(self):
+        regs = m.Registers(8)
+        self.assertFalse(regs.write(m.ADDR_RESULT, 0xFFFF_FFFF))
+        self.assertEqual(regs.read(m.ADDR_RESULT), (0, 0))
+
 
 if __name__ == "__main__":
     unittest.main()
