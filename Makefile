@@ -22,6 +22,7 @@ fourstate:
 include flow/slice.mk
 include flow/top.mk
 include tests/scan/scan.mk
+include tests/crossing/crossing.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/floorplan.mk
@@ -70,7 +71,7 @@ signoff-levels: signoff-slice
 	$(MAKE) --no-print-directory signoff-top
 
 signoff-own:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target fourstate slice-check-floorplan top-check-floorplan \
+	$(MAKE) --no-print-directory -j 4 --output-sync=target fourstate crossing slice-check-floorplan top-check-floorplan \
 	  scan-chains-slice scan-chains-top scan-shift-slice scan-shift-top clock-tree \
 	  flat-timing grid-margin
 

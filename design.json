@@ -65,7 +65,7 @@
       "+test=basic",
       "+test=wrap",
       "+test=links",
-      "+test=closes",
+      "+test=closes,capture_order",
       "+test=backpressure",
       "+test=core_reset",
       "+test=apb_reset",

@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 mends three faults of release 1.1 and is built as a new run of
+the top from its sources, with the slice unchanged.
+
+- ``SEQ_ERR`` could reach ``CAPTURE`` beside the index from before the
+  restart that it reports, or with ``VALID`` at 0 just after one, because
+  the bit was set when the out-of-order close was taken and the index
+  changed only when its summary was committed, 13 to 21 cycles later. The
+  bit is now set by that commit, or with ``OVERFLOW`` and the emptied index
+  when an overflow drops the close first (interface specification, The
+  index).
+- A core reset could tear the ``CAPTURE`` copy. The core's status word was
+  cleared through the reset tree while ``pclk`` might still take it on the
+  acknowledge event, and the ``pclk`` side blocks that event only two edges
+  after the reset. The status word now has no reset, as the search result
+  word already had (Clocking and resets, Crossings).
+- Both reset pins were bounded by one ``clk_core`` period, where the
+  clocking notes require 5 ns to the reset synchronizer of each domain.
+  The constraints now give that bound, and the integration notes and the
+  hand-off constraints state it.
+
+``RESULT`` (release 1.1) is now part of the sources, so ``make signoff``
+builds it with the rest of the top, and no ECO stage follows. The release
+1.1 ECO scripts and patch stay in ``eco/`` and run at commit 1986cee.
+Pins, pin order, port budgets, outline, macros and supply grid are those of
+release 1.1. The function, search time and register map are unchanged
+apart from the three mends.
+
 Release 1.1
 -----------
 

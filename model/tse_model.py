@@ -172,10 +172,19 @@ def survive_table(table, num_terms):
 
 # INDEX, CHAINS AND SUPERBLOCKS
 
+CAPTURE_VALID = 1 << 26
+
+
+def capture_mask_of(word):
+    """Bits of a CAPTURE word that are defined; NEWEST and OLDEST mean nothing while empty."""
+    return 0x3FFF_03FF if word & CAPTURE_VALID else 0x3C00_0000
+
+
 class Index:
     def __init__(self):
         self.sram = {}                              # block -> Summary, kept across resets
         self.entries = [0] * (BLOCKS // 16)
+        self.history = []                           # CAPTURE words in the order the index takes them
         self.core_reset()
 
     def core_reset(self):
@@ -188,6 +197,8 @@ class Index:
         self.latched = [[None] * LINKS for _ in range(SLICES)]
         self.open = Summary()
         self.done_times = []
+        self.pending = []                           # commit cycle and word of each waiting close
+        self.history.append(self.capture_word())
 
     def snapshot(self):
         return copy.deepcopy(self)
@@ -215,10 +226,17 @@ class Index:
         return word | int(self.seq_err) << 28 | int(self.overflow) << 29
 
     def capture_mask(self):
-        """Bits of CAPTURE that are defined; NEWEST and OLDEST mean nothing while empty."""
-        if self.valid:
-            return 0x3FFF_03FF
-        return 0x3C00_0000
+        return capture_mask_of(self.capture_word())
+
+    # index status
+
+    def commit(self, cycle):
+        while self.pending and self.pending[0][0] <= cycle:
+            self.history.append(self.pending.pop(0)[1])
+
+    def states(self):
+        """CAPTURE words from the last core reset on, the closes still waiting included."""
+        return self.history + [word for _, word in self.pending]
 
     # capture
 
@@ -231,10 +249,15 @@ class Index:
     def close(self, block, cycle):
         """Close a block at a clk_core cycle; return 'stored', 'overflow' or 'seq_err'."""
         summary, self.open = self.open, Summary()
+        self.commit(cycle)
         self.done_times = [d for d in self.done_times if d > cycle]
         if len(self.done_times) >= MAX_WAITING:
+            # The waiting closes never change the status, so a restart among them shows its
+            # SEQ_ERR only here, beside OVERFLOW and the empty index.
             self.overflow = True
             self.count = 0
+            self.pending = []
+            self.history.append(self.capture_word())
             return "overflow"
         start = max([cycle] + self.done_times)
         self.done_times.append(start + SUMMARY_CYCLES)
@@ -268,6 +291,7 @@ class Index:
         if block == BLOCKS - 1:
             self.latched = copy.deepcopy(self.heads)
         self.sram[block] = summary
+        self.pending.append((start + SUMMARY_CYCLES, self.capture_word()))
 
         superblock = block >> 4
         if restart or block & 15 == 0:

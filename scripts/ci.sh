@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
-for step in signoff-function slice-place slice-abstract slice-check-floorplan slice-check-floorplan-bad top-synth signoff-early; do
+for step in signoff-function crossing slice-place slice-abstract slice-check-floorplan slice-check-floorplan-bad top-synth signoff-early; do
   echo "=== make $step"
   start=$(date +%s)
   if make --no-print-directory "$step"; then

@@ -31,6 +31,8 @@ module tse_top_tb;
   localparam logic [7:0] OP_TEST_MODE  = 8'h11;
   localparam logic [7:0] OP_APB_FIRST  = 8'h12;   // APB reset, then a write from the first edge after it
   localparam logic [7:0] OP_RESULT     = 8'h13;
+  localparam logic [7:0] OP_STATE      = 8'h14;   // a CAPTURE word that OP_WATCH may read
+  localparam logic [7:0] OP_WATCH      = 8'h15;
   localparam logic [7:0] OP_CYCLE      = 8'h20;
   localparam logic [7:0] OP_JUNK       = 8'h21;
   localparam logic [7:0] OP_CORE_FIRST = 8'h22;   // a cycle held over the release of rst_core_n
@@ -362,6 +364,15 @@ module tse_top_tb;
     apb_reset_since = !presetn;
   end
 
+  task automatic apb_release();
+    @(negedge pclk);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = $urandom % 2 == 1;
+    apb_addr = 12'($urandom);
+    apb_wdata = $urandom;
+  endtask
+
   // With release_reset set, presetn rises 1 ns after the setup phase is driven, so the setup phase is
   // sampled at the first pclk edge after the release.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -391,12 +402,91 @@ module tse_top_tb;
     if (checked && apb_ready !== 1'b1) fail($sformatf("apb_ready low in the access phase at %h", address));
     if (write && address[11:2] == ADDR_CMD[11:2] && wdata[1:0] == 2'b10 && error === 1'b0 && presetn)
       result_start(setup_edge);
+    apb_release();
+  endtask
+
+  // CAPTURE ORDER
+  // CAPTURE is read back to back, one read every two pclk cycles. Each read must match one of the
+  // listed index states at or after the one matched last, so reads may repeat or skip states but
+  // never go back or show a mix of two.
+  localparam logic [11:0] ADDR_CAPTURE = 12'h010;
+  localparam int STATES = 4096;
+
+  logic [31:0] state_word [STATES];
+  logic [31:0] state_mask [STATES];
+  int state_count = 0;
+  int watch_number = 0;
+
+  function automatic int state_from(input logic [31:0] value, input int first);
+    for (int i = first; i < state_count; i++) begin
+      if ((value & state_mask[i]) === (state_word[i] & state_mask[i])) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic watch_capture(input int line, input int flag, input int reads_after);
+    logic [31:0] rdata;
+    int position = 0;
+    int found;
+    int reads = 0;
+    int strays = 0;
+    int after = 0;
+    int seen = 0;
+    bit reached = 1'b0;
+    watch_number++;
+    if (state_count == 0) begin
+      fail($sformatf("line %0d: no states to watch CAPTURE against", line));
+      return;
+    end
+
     @(negedge pclk);
-    apb_sel = 1'b0;
-    apb_enable = 1'b0;
-    apb_write = $urandom % 2 == 1;
-    apb_addr = 12'($urandom);
-    apb_wdata = $urandom;
+    apb_sel = 1'b1;
+    apb_write = 1'b0;
+    apb_addr = ADDR_CAPTURE;
+    forever begin
+      apb_enable = 1'b0;
+      apb_wdata = $urandom;
+      @(apb_pre);
+      if (apb_ready !== 1'b0) fail("apb_ready high in the setup phase of a CAPTURE read");
+      @(negedge pclk);
+      apb_enable = 1'b1;
+      @(apb_pre);
+      rdata = apb_rdata;
+      if (apb_ready !== 1'b1 || apb_slverr !== 1'b0)
+        fail($sformatf("CAPTURE read with apb_ready %b, apb_slverr %b", apb_ready, apb_slverr));
+      reads++;
+
+      found = state_from(rdata, position);
+      if (found < 0) begin
+        strays++;
+        found = state_from(rdata, 0);
+        $display("CAPTURE STRAY %0t ps: watch %0d read %h after state %0d (%h)%s", $time, watch_number,
+                 rdata, position, state_word[position],
+                 found < 0 ? ", no state of the index" : $sformatf(", back at state %0d", found));
+        if (strays == 1)
+          fail($sformatf("line %0d: CAPTURE read %h after state %0d of %0d (%h), %s", line, rdata, position,
+                         state_count, state_word[position],
+                         found < 0 ? "no state of the index" : $sformatf("back at state %0d", found)));
+      end else begin
+        if (found != position || reads == 1) seen++;
+        position = found;
+      end
+
+      if (flags[flag[7:0]]) begin
+        reached = state_from(rdata, state_count - 1) == state_count - 1;
+        if (reached || after >= reads_after) break;
+        after++;
+      end
+      @(negedge pclk);
+    end
+
+    apb_release();
+    if (!reached)
+      fail($sformatf("line %0d: CAPTURE never read the last state %h, last read %h", line,
+                     state_word[state_count - 1], rdata));
+    $display("CAPTURE watch %0d: %0d reads, %0d of %0d states read, %0d strays", watch_number, reads, seen,
+             state_count, strays);
+    state_count = 0;
   endtask
 
   // RESETS
@@ -562,6 +652,15 @@ module tse_top_tb;
             fail($sformatf("line %0d: RESULT read %h, expected %h (CYCLES %0d, CANDIDATES %0d)",
                            pc, rdata, result_word, result_word[31:16], result_word[10:0]));
         end
+        OP_STATE: begin
+          if (state_count == STATES) fail($sformatf("line %0d: more than %0d states", pc, STATES));
+          else begin
+            state_word[state_count] = a;
+            state_mask[state_count] = b;
+            state_count++;
+          end
+        end
+        OP_WATCH: watch_capture(pc, int'(a), int'(b));
         default: fail($sformatf("control line %0d: unknown operation %h", pc, op_of(word)));
       endcase
       pc++;
@@ -647,7 +746,41 @@ module tse_top_tb;
   endtask
 
   // MAIN
+  task automatic load_case(input string name, output real watchdog_us);
+    $readmemh({CASE_FOLDER, name, ".ctl.hex"}, ctl_prog);
+    $readmemh({CASE_FOLDER, name, ".cap.hex"}, cap_prog);
+    if (op_of(ctl_prog[0]) !== OP_HEADER || op_of(cap_prog[0]) !== OP_HEADER) begin
+      $display("BENCH ERROR case files for %s are missing or damaged", name);
+      errors++;
+      finished = 1'b1;
+      $finish;
+    end
+    if (b_of(ctl_prog[0]) != NUM_TERMS) begin
+      $display("BENCH ERROR case %s was generated for %0d terms, the design has %0d",
+               name, b_of(ctl_prog[0]), NUM_TERMS);
+      errors++;
+      finished = 1'b1;
+      $finish;
+    end
+    watchdog_us = real'(c_of(ctl_prog[0])[31:0]);
+  endtask
+
+  // A run can play several cases, named in one plusarg and separated by commas. Each starts from
+  // both resets and its own watchdog.
+  int case_number = 0;
+
+  task automatic watchdog(input int number, input real limit_us);
+    #(limit_us * 1000.0);
+    if (case_number == number) begin
+      fail($sformatf("watchdog expired after %0.0f us", limit_us));
+      finished = 1'b1;
+      $finish;
+    end
+  endtask
+
   initial begin
+    string names [$];
+    int first = 0;
     real watchdog_us;
     void'($value$plusargs("max_errors=%d", max_errors));
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -656,55 +789,54 @@ module tse_top_tb;
       finished = 1'b1;
       $finish;
     end
-    foreach (flags[i]) flags[i] = 1'b0;
-    $readmemh({CASE_FOLDER, test_name, ".ctl.hex"}, ctl_prog);
-    $readmemh({CASE_FOLDER, test_name, ".cap.hex"}, cap_prog);
-    if (op_of(ctl_prog[0]) !== OP_HEADER || op_of(cap_prog[0]) !== OP_HEADER) begin
-      $display("BENCH ERROR case files for %s are missing or damaged", test_name);
-      errors++;
-      finished = 1'b1;
-      $finish;
-    end
-    if (b_of(ctl_prog[0]) != NUM_TERMS) begin
-      $display("BENCH ERROR case %s was generated for %0d terms, the design has %0d",
-               test_name, b_of(ctl_prog[0]), NUM_TERMS);
-      errors++;
-      finished = 1'b1;
-      $finish;
-    end
-    watchdog_us = real'(c_of(ctl_prog[0])[31:0]);
-    fork
-      begin
-        #(watchdog_us * 1000.0);
-        fail($sformatf("watchdog expired after %0.0f us", watchdog_us));
-        finished = 1'b1;
-        $finish;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
       end
-    join_none
+    end
 
-    // The reset pins stay high for the first 60 ns so that both synchronizers fill with ones.
-    // Asserting them then gives every asynchronous reset a falling edge, which a zero or random
-    // initial state would not otherwise provide.
-    drive_idle();
-    #60;
-    rst_core_n = 1'b0;
-    presetn = 1'b0;
-    #200;
-    @(negedge pclk);
-    #1;
-    rst_core_n = 1'b1;
-    presetn = 1'b1;
-    started = 1'b1;
+    foreach (names[n]) begin
+      case_number = n;
+      load_case(names[n], watchdog_us);
+      fork
+        watchdog(n, watchdog_us);
+      join_none
 
-    fork
-      begin
-        @(negedge clk_core);
-        idle_until_released();
-        run_capture();
-      end
-    join_none
-    @(negedge pclk);
-    run_control();
+      foreach (flags[i]) flags[i] = 1'b0;
+      capture_done = 1'b0;
+      armed = 1'b0;
+      ended = 1'b1;
+      ready_mode = 1;
+      ready_chance = 256;
+      state_count = 0;
+      test_mode = 1'b0;
+
+      // The reset pins stay high for the first 60 ns so that both synchronizers fill with ones.
+      // Asserting them then gives every asynchronous reset a falling edge, which a zero or random
+      // initial state would not otherwise provide.
+      drive_idle();
+      if (n == 0) #60;
+      else @(negedge pclk);
+      rst_core_n = 1'b0;
+      presetn = 1'b0;
+      #200;
+      @(negedge pclk);
+      #1;
+      rst_core_n = 1'b1;
+      presetn = 1'b1;
+      started = 1'b1;
+
+      fork
+        begin
+          @(negedge clk_core);
+          idle_until_released();
+          run_capture();
+        end
+      join_none
+      @(negedge pclk);
+      run_control();
+    end
     finished = 1'b1;
     $finish;
   end

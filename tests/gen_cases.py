@@ -19,6 +19,7 @@ OP_IDLE, OP_SIGNAL, OP_WAIT = 0x04, 0x06, 0x07
 OP_READY, OP_ARM, OP_EXPECT, OP_WAIT_END = 0x08, 0x09, 0x0A, 0x0B
 OP_WAIT_VALID, OP_RESET, OP_RESET_WAIT, OP_FIGURE = 0x0C, 0x0D, 0x0E, 0x0F
 OP_BEATS, OP_TEST_MODE, OP_APB_FIRST, OP_RESULT = 0x10, 0x11, 0x12, 0x13
+OP_STATE, OP_WATCH = 0x14, 0x15
 OP_CYCLE, OP_JUNK, OP_CORE_FIRST, OP_HEADER = 0x20, 0x21, 0x22, 0xFF
 
 ARM_ABORT, ARM_MAYBE = 1, 2
@@ -231,6 +232,13 @@ class Case:
         self.poll(m.ADDR_CAPTURE, self.index.capture_word(), self.index.capture_mask() | 0xC000_FC00,
                   reads=reads)
 
+    def watch_capture(self, states, done, reads=CAPTURE_READS):
+        """Read CAPTURE back to back until the flag is set and the last state shows. Every read must
+        be one of the states, never one before the state read last."""
+        for word in states:
+            self.ctl_op(OP_STATE, word, m.capture_mask_of(word) | 0xC000_FC00)
+        self.ctl_op(OP_WATCH, done, reads)
+
     # CONFIGURATION, LOAD AND SEARCH
 
     def configure(self, terms, table):
@@ -367,6 +375,7 @@ class Case:
 
     def after_reset(self, which):
         if which & RESET_CORE:
+            self.index.commit(self.cycle)
             self.index.core_reset()
             self.regs.core_reset_seen()
             self.loaded = None
@@ -1164,6 +1173,115 @@ def case_closes():
     return case
 
 
+# CAPTURE ORDER
+
+RESTARTS = 48
+DROPPED_RESTARTS = 36
+
+
+def case_capture_order():
+    case = Case("capture_order", seed=88, watchdog_us=400)
+    rng = case.rng
+
+    def close(number, gap, outcome="stored"):
+        case.cap_idle(gap - 1)
+        assert case.block(number, case.filler(1), tight=True, overflow=outcome == "overflow") == outcome
+
+    def elsewhere(block):
+        """A block number that is not NEWEST + 1."""
+        while True:
+            number = rng.randrange(1024)
+            if number != (block + 1) % 1024:
+                return number
+
+    def run(first, count):
+        for n in range(count):
+            close((first + n) % 1024, rng.randint(8, 11))
+        return (first + count - 1) % 1024
+
+    # Each segment starts with a core reset, which clears the sticky bits, and CAPTURE is read from
+    # the state it showed before the reset. The first close comes at a random distance from the
+    # release, because the status copy starts anew with each reset and would otherwise sample every
+    # segment at the same point.
+    def segment(closes):
+        go = case.new_flag()
+        case.cap_wait(go)
+        first = len(case.index.states()) - 1
+        case.reset(RESET_CORE)
+        case.cap_idle(rng.randint(12, 30))
+        closes()
+        done = case.cap_signal()
+        case.ctl_op(OP_SIGNAL, go)
+        case.watch_capture(case.index.states()[first:], done)
+
+    # A restart after a run of closes 8 to 11 cycles apart, each after its own reset because SEQ_ERR
+    # is sticky
+    def restart(first, count, number):
+        def closes():
+            newest = run(first, count)
+            if number is None:
+                close(elsewhere(newest), rng.randint(8, 11), "seq_err")
+            else:
+                close(number, rng.randint(8, 11), "seq_err")
+            run((case.index.newest + 1) % 1024, rng.randint(0, 4))
+        return closes
+
+    segment(restart(0x20E, 11, 0x11D))
+    for _ in range(RESTARTS - 1):
+        segment(restart(rng.randrange(1024), rng.randint(2, 11), None))
+
+    # Many restarts after one reset keep the states in order while SEQ_ERR stays set. One run
+    # crosses block 1023 and one restart closes NEWEST again.
+    def restarts():
+        newest = run(rng.randrange(1024), rng.randint(2, 11))
+        for count in range(RESTARTS):
+            if count == 20:
+                number = 0x3FB
+            elif count == 30:
+                number = newest
+            else:
+                number = elsewhere(newest)
+            close(number, rng.randint(8, 11), "seq_err")
+            newest = run((number + 1) % 1024, 9 if count == 20 else rng.randint(1, 11))
+
+    segment(restarts)
+
+    # The first close after a reset and a close of another number 8 to 11 cycles later
+    def two_closes(gap):
+        def closes():
+            number = rng.randrange(1024)
+            close(number, 1)
+            second = elsewhere(number)
+            close(second, gap, "seq_err")
+            run((second + 1) % 1024, rng.randint(0, 3))
+        return closes
+
+    for gap in [8] * 12 + [9, 10, 11] * 4:
+        segment(two_closes(gap))
+
+    # An out-of-sequence close that an overflow drops before it commits, first or second of the
+    # two waiting closes. The index restarts at the close after the overflow.
+    def dropped_restart(restart_first):
+        def closes():
+            newest = run(rng.randrange(1024), rng.randint(2, 5))
+            if restart_first:
+                number = elsewhere(newest)
+                close(number, rng.randint(8, 11), "seq_err")
+                close((number + 1) % 1024, rng.randint(1, 4))
+            else:
+                close((newest + 1) % 1024, rng.randint(8, 11))
+                close(elsewhere((newest + 1) % 1024), rng.randint(1, 2), "seq_err")
+            close(rng.randrange(1024), rng.randint(1, 2), "overflow")
+            case.cap_idle(30)
+            run(rng.randrange(1024), rng.randint(1, 3))
+        return closes
+
+    for trial in range(DROPPED_RESTARTS):
+        segment(dropped_restart(trial % 3 != 2))
+    case.end()
+    return case
+
+
 # BACK-PRESSURE
 
 # 65,536 core cycles of 7.5 ns are 24,576 pclk cycles of 20 ns.
@@ -1706,6 +1824,7 @@ CASE_BUILDERS = {
     "test_mode": case_test_mode,
     "mixed1": lambda: case_mixed("mixed1", 1001),
     "mixed2": lambda: case_mixed("mixed2", 1002),
+    "capture_order": case_capture_order,
 }
 
 

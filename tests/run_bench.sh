@@ -10,18 +10,12 @@ export TMPDIR=/tmp
 
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(workload basic wrap links closes backpressure core_reset apb_reset both_resets test_mode mixed1 mixed2)
+  cases=(workload basic wrap links closes backpressure core_reset apb_reset both_resets test_mode mixed1 mixed2
+         capture_order)
 fi
 
 # BUILD
-models=(
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-)
+source "$root/tests/kit_models.sh"
 rtl=(rtl/tse_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/tse_pkg.sv$'))
 
 mkdir -p "$build"

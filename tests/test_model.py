@@ -48,6 +48,13 @@ class SurviveTest(unittest.TestCase):
         self.assertEqual([p for p in range(8) if survive[p]], [0b011, 0b111])
 
 
+SEQ_ERR, OVERFLOW = 1 << 28, 1 << 29
+
+
+def capture(newest, oldest, sticky=0):
+    return newest | oldest << 16 | 1 << 26 | int(oldest > newest) << 27 | sticky
+
+
 def rec(link=0, ts=10, address=0):
     return m.Record(address=address, link=link, timestamp=ts)
 
@@ -75,6 +82,39 @@ class IndexTest(unittest.TestCase):
                          ["stored"] * 3)
         index = m.Index()
         self.assertEqual({index.close(n, 8 * n) for n in range(100)}, {"stored"})
+
+    def test_status_takes_seq_err_with_the_restart(self):
+        index = m.Index()
+        for n, cycle in ((7, 0), (8, 10), (30, 20), (31, 30)):
+            index.close(n, cycle)
+        self.assertEqual(index.states(), [0, capture(7, 7), capture(8, 7), capture(30, 30, SEQ_ERR),
+                                          capture(31, 30, SEQ_ERR)])
+
+    def test_status_after_a_core_reset(self):
+        index = m.Index()
+        index.close(7, 0)
+        index.core_reset()
+        index.close(500, 100)
+        index.close(20, 108)
+        self.assertEqual(index.states(), [0, 0, capture(500, 500), capture(20, 20, SEQ_ERR)])
+
+    def test_overflow_drops_a_waiting_restart(self):
+        index = m.Index()
+        for n in range(4):
+            index.close(0x50 + n, 8 * n)
+        self.assertEqual([index.close(n, c) for n, c in ((0x300, 32), (0x301, 33), (0x302, 34))],
+                         ["seq_err", "stored", "overflow"])
+        self.assertEqual(index.states()[-2:], [capture(0x53, 0x50), SEQ_ERR | OVERFLOW])
+        self.assertEqual(index.capture_word(), SEQ_ERR | OVERFLOW)
+        index.close(0x100, 60)
+        self.assertEqual(index.states()[-1], capture(0x100, 0x100, SEQ_ERR | OVERFLOW))
+
+    def test_overflow_after_a_committed_restart(self):
+        index = m.Index()
+        for n, cycle in ((0x50, 0), (0x51, 8), (0x300, 16), (0x301, 24), (0x302, 25), (0x303, 26)):
+            index.close(n, cycle)
+        self.assertEqual(index.states()[-3:], [capture(0x51, 0x50), capture(0x300, 0x300, SEQ_ERR),
+                                               SEQ_ERR | OVERFLOW])
 
     def test_empty_block_summary(self):
         index = m.Index()

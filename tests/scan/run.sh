@@ -23,14 +23,7 @@ python3 "$root/tests/scan/shift_bench.py" --cells "$kit/sg13g2_stdcell/verilog/s
   "$chains" "$build/scan_shift_tb.sv"
 
 # BUILD
-models=(
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-)
+source "$root/tests/kit_models.sh"
 start=$(date +%s)
 verilator --binary --timing -j 4 --top-module scan_shift_tb +define+FUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
