@@ -466,9 +466,11 @@ Term registers exist for ``t < NUM_TERMS`` and table words for
        had its last end beat taken, as seen through a synchronizer
 
 ``CAPTURE`` is a copy of the core's index status taken through a handshake,
-so it is consistent but may lag the core by up to about 500 ns. Every value
-read is a state that the index passed through, in order, and a core reset
-never leaves a mix of two states. ``VALID`` is 0 while the index is empty.
+so it is consistent but may lag the core by up to about 500 ns. From the
+first copy after either reset, every value read is a state that the index
+passed through, in order, and a core reset never leaves a mix of two states.
+After ``presetn`` alone, ``CAPTURE`` reads 0 until the first copy arrives,
+within about 500 ns of the release. ``VALID`` is 0 while the index is empty.
 ``WRAPPED`` is ``VALID and OLDEST > NEWEST``.
 
 Search result

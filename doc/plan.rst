@@ -349,7 +349,11 @@ Crossings
    * - capture status word
      - clk_core
      - pclk
-     - qualified by the status-copy handshake
+     - qualified by the status-copy handshake; the word has no reset
+   * - search result (``RESULT``)
+     - clk_core
+     - pclk
+     - qualified by the synchronized search end; the word has no reset
 
 The toggles have one more stage than the reset synchronizers. A lone reset
 clears its own end of a toggle pair at once and the other end by the

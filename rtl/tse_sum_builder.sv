@@ -101,6 +101,8 @@ module tse_sum_builder (
   logic         close_seq_err;
   logic         seq_err_pending;
   logic         commit_seq_err_q;
+  logic [COMMIT_DELAY-1:0] commit_stage_q;
+  logic         commit_now;
 
   assign in_sequence = chain_valid_q && (close_block == last_block_q + 10'd1);
   assign pop = slot_valid_q[0] && (phase_q == 3'd7);
@@ -255,11 +257,9 @@ module tse_sum_builder (
   // COMMIT PIPELINE
   // The commit waits for the slice's own write of the summary, so that a
   // search never reads a block that the index holds before it is stored.
-  logic [COMMIT_DELAY-1:0] commit_stage_q;
   logic [9:0]              commit_block_q;
   logic [3:0]              commit_links_q;
   logic                    commit_restart_q;
-  logic                    commit_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
