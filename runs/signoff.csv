@@ -28,15 +28,15 @@ tse_top,bench_search_start_ns,62152.5
 tse_top,cell_area_um2,985315
 tse_top,core_area_um2,7.39785e+06
 tse_top,die_area_um2,7.84451e+06
-tse_top,excepted_endpoints,12506
-tse_top,exceptions,8
+tse_top,excepted_endpoints,12648
+tse_top,exceptions,9
 tse_top,hold_slack_ns,0.045237
-tse_top,max_delays_ns,67.5
+tse_top,max_delays_ns,72.5
 tse_top,period_ns,7.5
 tse_top,power_mw,159.546
 tse_top,setup_slack_ns,0.143226
 tse_top,synth_cells,33087
-tse_top,timed_endpoints,43040
+tse_top,timed_endpoints,43294
 tse_top,wire_length_um,5.41066e+06
 tse_top_eco1,bench_linked_search_cycles,524
 tse_top_eco1,bench_pruned_linked_search_cycles,74
