@@ -128,12 +128,14 @@ set reset_inputs [get_ports {rst_core_n presetn}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Each pin must reach its own synchronizer and the other domain's within 5 ns,
 # so that the far clear wins the race against a toggle that the reset flips.
-set reset_synchronizers [get_cells {
-  u_core_reset_sync.first_q* u_core_reset_sync.second_q*
-  u_apb_reset_sync.first_q* u_apb_reset_sync.second_q*
-  u_apb_regs.u_rst_core_sync.stage_q* u_search_ctrl.u_presetn_sync.stage_q*
+# The bound names the pins that the reset pins drive directly, because in
+# shift the bypassed trees reach every flop's reset from the pins as well.
+set reset_synchronizer_pins [get_pins {
+  u_core_reset_sync.first_q*/RESET_B u_core_reset_sync.second_q*/RESET_B
+  u_apb_reset_sync.first_q*/RESET_B u_apb_reset_sync.second_q*/RESET_B
+  u_apb_regs.u_rst_core_sync.stage_q*/D u_search_ctrl.u_presetn_sync.stage_q*/D
 }]
-set_max_delay 5.0 -ignore_clock_latency -from $reset_inputs -to $reset_synchronizers
+set_max_delay 5.0 -ignore_clock_latency -from $reset_inputs -to $reset_synchronizer_pins
 # A hold check against an unclocked assertion has no meaning.
 set_false_path -hold -from $reset_inputs
 

@@ -28,7 +28,7 @@ tse_top,bench_search_start_ns,62152.5
 tse_top,cell_area_um2,985315
 tse_top,core_area_um2,7.39785e+06
 tse_top,die_area_um2,7.84451e+06
-tse_top,excepted_endpoints,12648
+tse_top,excepted_endpoints,12646
 tse_top,exceptions,9
 tse_top,hold_slack_ns,0.045237
 tse_top,max_delays_ns,72.5
