@@ -31,6 +31,47 @@ Pins, pin order, port budgets, outline, macros and supply grid are those of
 release 1.1. The function, search time and register map are unchanged
 apart from the three mends.
 
+Release 1.2 is not signed off yet. One ``make signoff`` in a fresh clone
+at commit 15f0e91, with ``build/`` an empty link under /var/cache, gave
+SIGNOFF PASS at ``tse_slice`` (30 checks) and ``tse_top`` (31 checks,
+``record`` 22 of 22) and stopped at the own flat-timing check, which reads
+-0.318 ns of setup inside ``u_slice0`` where each level alone meets it
+(runs/16, Flat timing). The item stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup slack, ``func``, slow, top alone
+     - +0.034 ns
+     - +0.148 ns
+   * - hold slack, ``func``, fast, top alone
+     - +0.035 ns
+     - +0.027 ns
+   * - flat setup slack, ``clk_core``, slow
+     - +0.034 ns
+     - -0.318 ns
+   * - power at the peak-workload search
+     - 160.12 mW
+     - 159.37 mW
+   * - IR drop, VDD
+     - 5.28 mV (0.44 %)
+     - 5.82 mV (0.485 %)
+   * - grid margin at 1.25 x, worst electromigration
+     - 0.660 % VDD, 51.14 %
+     - 0.716 % VDD, 61.02 % (top VDD Metal1)
+   * - cell area, wire length
+     - 992,061 um2, 5,460,097 um
+     - 976,078 um2, 5,369,445 um
+   * - ``clk_core`` skew over the top's registers, slow
+     - 0.674 ns
+     - 0.440 ns
+   * - reset pins to the reset synchronizers
+     - 7.5 ns bound
+     - 5 ns bound, met with 3.78 ns to spare
+
 Release 1.1
 -----------
 

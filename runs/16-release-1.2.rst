@@ -84,4 +84,125 @@ its 36 trials, since the window is a few cycles wide. The crossing
 monitor's window ends are read from the RTL's internal names and are our
 reading where the specification gives no timing.
 
-@@RUNS@@
+Runs
+----
+
+First run, commit 1bde3bf
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone, ``build/`` an empty link under
+/var/cache, 09:05 to 11:30 (144 min). It stopped at the top's sign-off, as
+expected for a change that moves recorded figures, and showed two faults
+of its own commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - slice, two ECO rounds, abstract, sign-off
+     - SIGNOFF PASS, 30 checks
+   * - top base, sign-off's slack run
+     - setup -1.021 ns (``load_term_q[0]`` to the ``gen_mask[6]`` clock
+       gate's ``GATE``), 13 endpoints; hold -0.010 ns; recovery in
+       ``shift`` -0.038 ns from ``rst_core_n`` to
+       ``u_presetn_sync.stage_q[1]``'s ``RESET_B``
+   * - top ECO round 1
+     - setup -0.230 ns (``u_l1_scan.entry_q[42]`` to ``possible_q[7]``),
+       3 endpoints; hold +0.025 ns
+   * - top ECO round 2, sign-off
+     - SIGNOFF FAIL, 28 passed. Setup +0.148 ns and hold +0.027 ns in
+       ``func``, 159.37 mW, 976,080 um2, 5,369,400 um of wire. Failed:
+       ``mutants`` (25 of 30, the commit had no ``capture_order``),
+       ``slack`` (recovery in ``shift`` -0.099 ns at the same pin) and
+       ``record`` (the exception figures that the 5 ns bound moves)
+
+The recovery miss came from the constraint. It named the synchronizer
+cells, so the bound covered every pin of them. In ``shift`` the reset
+synchronizers pass the pins through, and ``rst_core_n`` then reaches
+``u_presetn_sync``'s ``RESET_B`` through the whole core reset tree, about
+5 ns. The bound now names the six pins that the reset pins drive directly
+(commit 15f0e91), and sign-off's slack run on the same routed base no
+longer reports it. The second fault was in the RTL. ``tse_sum_builder``
+read ``commit_stage_q`` and ``commit_now`` above their declarations, which
+Verilator and Yosys accept and Icarus rejects, so ``make fourstate`` failed
+to elaborate. The declarations moved up (commit
+36a62b1), and the synthesized netlist is the same apart from source lines.
+
+The exception figures (9 exceptions, 72.5 ns of maximum delays, 12,646
+excepted and 43,294 timed endpoints) were recorded by ``signoff run
+--only sdc,constrained,exceptions --record`` on this run's routed base,
+with the constraints of commit 15f0e91. ``make clock-tree`` on its final
+database gave a ``clk_core`` skew of 0.440 ns over the top's registers at
+the slow corner (release 1.1: 0.674 ns, 1.0: 0.473 ns), and ``make
+scan-chains-top`` own chains of 451 to 461 flops (2.2 %).
+
+One-piece run, commit 15f0e91
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone, ``build/`` an empty link under
+/var/cache, 10:48 to 13:32 (164 min, with CI and the first run's last
+checks on the machine for part of it). The slice's and the top's base
+layouts gave the first run's slack figures to the digit. It stopped in the
+own checks at ``flat-timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - slice, two ECO rounds, abstract, sign-off
+     - SIGNOFF PASS, 30 checks: setup +0.151 ns, hold +0.056 ns, 25.67 mW
+   * - top, two ECO rounds, sign-off
+     - SIGNOFF PASS, 31 checks, ``record`` 22 of 22: setup +0.148 ns
+       (``u_l1_scan.entry_q[33]`` to ``possible_q[1]``), hold +0.027 ns,
+       159.37 mW, IR 0.485 %, mutants 26 of 30 and 18 of 20, crossings 11
+       of 11
+   * - own checks
+     - four-state, crossing (6 of 6), both floorplan checks, scan chains
+       (own 451 to 461, 2.2 %), shift (8 and 50 chains, two seeds), clock
+       tree and grid margin (0.716 % of VDD, 0.672 % of VSS, worst
+       electromigration 61.02 % on the top's VDD Metal1) pass;
+       ``flat-timing`` fails at the slow corner
+
+The reset bound on the closing top, with sign-off's slow extraction
+(``runs/16-reset-bound.tcl``, output in ``runs/16-reset-bound.txt``)::
+
+    u_search_ctrl.u_presetn_sync.stage_q[1]$_DFF_PN0_/D    4.62    0.84    3.78 (MET)
+    u_core_reset_sync.first_q$_DFF_PN0_/RESET_B            4.63    0.60    4.02 (MET)
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` reads both levels' netlists and extractions as one
+design. Each level alone meets setup, and the flat design misses it inside
+two slices::
+
+    slack setup  clk_core    -0.318        0.148        0.151
+         -0.318  clk_core  u_slice0/read_pointers_q[14]$_DFFE_PN0P_/Q u_slice0/u_bm_lo.u_macro/A_MEN
+         -0.050  clk_core  u_slice3/read_pointers_q[14]$_DFFE_PN0P_/Q u_slice3/u_bm_lo.u_macro/A_MEN
+
+``read_pointers_q[14]`` is the last flop of the slice's chain 4, and the
+slice's ECO round gave its ``scan_out[4]`` port a buffer
+(``eco_port_buffer_1310562``, ``sg13g2_buf_2``) that drives the flop's
+functional loads as well as the port. The slice's sign-off loads the port
+with 10 fF. At the top the port's net runs 980 um (1,051 um from
+``u_slice3``) to the first repeater on its way to the west edge, so the
+buffer takes 1.306 ns where the slice's own run gave it far less, and the
+walker's single-cycle step into the SRAM misses. Of the 120 slice output
+pins, 108 have their nearest load over 200 um away at the top, which only
+matters where the driver inside the slice also feeds logic. Sign-off's
+``levels`` check does not judge whether the levels' budgets match, so only
+the flat run shows it. Release 1.0 had +0.143 ns flat with the same slice.
+Its top's repeaters on that net were not examined.
+
+Two fixes were not tried for lack of time: a top buffer beside each slice
+scan output pin, which holds the slice's 10 fF port load, or, in the slice's ECO
+round, the functional loads kept on the flop's own net as the top's second
+round already does for its own scan outputs. The first leaves the slice
+as signed off. The miss stands in ``signoff/pending``. The fast-corner flat
+run did not start after the slow one failed, so flat hold is unchecked on
+this layout.
+
+In the same clone after the run, ``signoff run --release`` on the top and
+the slice, and ``make handoff``, gave the results that the README lists.

@@ -590,3 +590,23 @@ where the run stopped before global or detailed routing.
      - 0
      - 992,061 um2
      - 15-eco1.rst
+   * - make signoff, release 1.2 first run (commit 1bde3bf, fresh clone), 144 min
+     - all
+     - slice SIGNOFF PASS (30 checks); top SIGNOFF FAIL, 28 passed: mutants (capture_order not yet in), recovery in shift -0.099 ns (the 5 ns bound on whole cells), record (exception figures moved)
+     - +0.151 ns slice; top +0.148 ns func (sign-off)
+     - 0
+     - +0.056 ns slice; top +0.027 ns (sign-off)
+     - 0
+     - 0 at every level
+     - top 976,078 um2
+     - 16-release-1.2.rst
+   * - make signoff, release 1.2 one-piece run (commit 15f0e91, fresh clone), 164 min
+     - all
+     - SIGNOFF PASS at ``tse_slice`` (30 checks) and ``tse_top`` (31, record 22 of 22); stopped at the own flat-timing check (-0.318 ns inside ``u_slice0``)
+     - +0.151 ns slice; top +0.148 ns (sign-off); flat -0.318 ns
+     - 0
+     - +0.056 ns slice; top +0.027 ns (sign-off)
+     - 0
+     - 0 at every level
+     - top 976,078 um2
+     - 16-release-1.2.rst

@@ -26,11 +26,49 @@ slice is unchanged. The release 1.1 ECO scripts, patch and sign-off
 configuration stay in `eco/`, outside the build and CI, and run at commit
 1986cee.
 
-@@STATUS@@
+Release 1.2 is not signed off. One `make signoff` in a fresh clone at
+commit 15f0e91, with `build/` an empty link under /var/cache, gave SIGNOFF
+PASS at `tse_slice` (30 checks) and at `tse_top` (31 checks, `record` 22 of
+22), and stopped in the own checks at flat timing: setup -0.318 ns on
+`clk_core` inside `u_slice0`, where each level alone meets it (slice
++0.151 ns, top +0.148 ns). The slice's `scan_out[4]` port buffer also
+drives its flop's functional loads, and the top's first repeater on that
+port's net lies 980 um away, far above the 10 fF that the slice's sign-off
+allows (runs/16, Flat timing). Every other own check that ran passes. The
+miss stands in `signoff/pending`. Figures below come from that run unless
+the row says otherwise.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-@@TABLE@@
+| SEQ_ERR in `CAPTURE` | shown only with the restart that it reports (interface specification, The index) | bench case `capture_order`: every back-to-back read is an index state, in order; the same case on the release 1.1 sources gives 209 stray reads | top sign-off `bench` (run `test=closes,capture_order`) in the one-piece run; runs/16 | met |
+| `CAPTURE` through a core reset | the old word whole or 0, never torn | `make crossing` 6 of 6: no qualified-data source changes while its transfer is in flight (the 1.1 sources: 34 status-word changes in `core_reset`, 23 taken by `pclk`) | `make crossing` in `make signoff-own`; runs/16 | met |
+| reset pins to the reset synchronizers | 5 ns (Clocking and resets, Crossings) | arrival 0.60 to 0.84 ns, slack 3.78 ns at worst, over the six synchronizer pins at the slow corner with sign-off's extraction; the rest of each reset tree keeps one `clk_core` period | `runs/16-reset-bound.tcl` on the one-piece run's top (`runs/16-reset-bound.txt`); top sign-off `exceptions`, `constrained` and `slack` | met |
+| search of [0,1023], one block in four a candidate | at most 530 cycles | 526 cycles | top sign-off, bench `test=workload` | met |
+| the same search with a link over a full chain | at most 530 cycles | 524 cycles | the same run | met |
+| search that level 1 prunes entirely | at most 100 cycles | 77 cycles | the same run | met |
+| `RESULT` (release 1.1) | the register as specified, reset rules included | read after every search in every bench case, with a core reset at every `pclk` offset from the end beat to `BUSY` clearing | the same run | met |
+| bench, both levels | every run passes | top 16 of 16 items, slice 15 of 15 | both sign-off runs | met |
+| coverage, both levels | 90 % of lines and branches | 100 % and 100 % at both levels | the same runs | met |
+| mutants, top level | 26 of 30, 14 of 20 in control | 86.7 % and 90 % (26 of 30, 18 of 20) | top sign-off | met, survivors in its report |
+| mutants, slice level | 26 of 30, 14 of 20 in control | 93.3 % and 85 % (28 of 30, 17 of 20) | slice sign-off | met |
+| four-state reset simulation | no unknown control output after reset | pass | `make fourstate` in `make signoff-own` | met |
+| slice sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.151 ns slow, hold +0.056 ns fast, DRC with the extra rules, LVS, power 25.67 mW over the peak-workload search | `signoff run signoff/tse_slice.toml -j 4` in `make signoff` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +0.148 ns slow, hold +0.027 ns fast, DRC (the kit's main rules), LVS 11 of 11, antenna, clocks 16 of 16, crossings 11 of 11, electrical 19 of 19, levels, record 22 of 22 | `signoff run signoff/tse_top.toml -D variant=eco2 -j 12` in `make signoff` | met |
+| top power and IR at the peak-workload search | reported, IR within 2 % | 159.37 mW with each slice at 25.67 mW; IR 5.82 mV (0.485 %) | the same run | met |
+| static IR drop at 1.25 x the peak-search power, both levels added | 2 % per rail | 0.716 % VDD, 0.672 % VSS (slice 1.06 and top 5.82 mV on VDD at 1 x) | `make grid-margin` in `make signoff-own` | met |
+| electromigration at 1.25 x the peak-search power | under 70 % of the LEF DC limit | top worst: Metal1 VDD 61.02 %, VSS 52.56 %, TopMetal1 51.06 %, Metal5 48.94 %; slice worst 18.53 % | the same step | met |
+| die area goals | slice at most 1,315,500 um2, top at most 7,844,600 um2 | 1,315,469 and 7,844,511 um2 | both sign-off runs | met |
+| planned size | stated from the first synthesis | about 13,000 cells a slice and 33,300 for the top's own logic at ten terms (doc/plan.rst, Size); 72,312 cells over all levels | top sign-off, `all_levels_cells` | stated |
+| flat timing across the hierarchy | no negative slack | setup -0.318 ns `clk_core` (inside `u_slice0`, read_pointers_q[14] to `u_bm_lo`'s `A_MEN`), +0.980 ns `pclk` slow; the fast corner did not run after the slow one failed | `make flat-timing` in `make signoff-own` | **missed**, in signoff/pending |
+| scan chains balanced, top | within 10 % | own chains 451 to 461 flops (2.2 %), slice chains 473 to 474 | `make scan-chains-top` in `make signoff-own` | met |
+| scan shift simulation | every chain returns its pattern | slice 8 of 8, whole chip 50 of 50, two seeds each | `make scan-shift-slice scan-shift-top` in `make signoff-own` | met |
+| top floorplan and pin plan | scan ports on the west and east edges, `clk_core` alone with 8 um clear | all items pass | `make top-check-floorplan` in `make signoff-own` | met |
+| channels between slices | at most 40 um | 39.84 um | `make top-check-floorplan` | met |
+| clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver (aims) | `clk_core` skew 0.440 ns over 5,531 top flops, `pclk` 0.437 ns; 5 `clk_core` and 498 `pclk` flops over 150 um (1.1: 0.674 ns; 1.0: 0.473 ns) | `make clock-tree` in `make signoff-own` | **missed** (aims; the check reports) |
+| release bar, both levels | `signoff run --release` passes | top SIGNOFF PASS, 31 checks, `record` 22 of 22, DRC with the main rules (a release of over 10,000 cells leaves the extra ones out); slice SIGNOFF PASS, 30 checks, `record` 21 of 21 | `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 6 --out build/release/tse_top` and `signoff run signoff/tse_slice.toml --release -j 3 --out build/release/tse_slice` in the one-piece run's clone after it | met |
+| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | 164 min: slice SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks; four-state, crossing, floorplan, scan chains and shift, clock tree and grid margin pass; stopped at flat timing (above). The first run (commit 1bde3bf) stopped at the top's sign-off on mutants, a recovery miss of the first form of the reset bound and the moved exception figures | fresh clone at commit 15f0e91, `build/` an empty link under /var/cache; runs/16 | **open**: flat timing |
+| hand-off 1.2 | `make handoff` builds the views | 72 files, 15 of 15 inputs as sign-off read them, both sign-offs PASS, GDS readback, grid margin, pins and chains pass, manifest PASS, in 3 min 16 s | `make handoff` in the same clone | built; the release is not signed off while flat timing is open |
+| CI | passes, near 20 minutes | 8 of 8 steps in 11 min 37 s at commit 15f0e91 (fresh clone, empty HOME), the crossing check among them | `.ci/run` | met |
 
 ## Earlier releases
 
@@ -81,25 +119,39 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command that CI runs |
 
 The test command is `make ci`. It runs the bench, coverage and mutants at
-both levels through `signoff` and on release 1.1's patched copy, the slice flow to placement, the floorplan check and its
-failing case, the top synthesis, and `signoff run --early` on both levels.
-`.ci/run` in a fresh clone with an empty HOME at commit b98c4e0 passed 8 of
-8 steps in 18 minutes 21 seconds, the ECO's function checks (`make
-signoff-eco1-function`, 377 s) among them, while two flow runs shared the
-machine; at commit fbee6e2, before the ECO, it took 13 minutes.
+both levels through `signoff`, the crossing check, the slice flow to
+placement, the floorplan check and its failing case, the top synthesis, and
+`signoff run --early` on both levels. `.ci/run` in a fresh clone with an
+empty HOME at commit 15f0e91 passed 8 of 8 steps in 11 minutes 37 seconds
+while a flow run shared the machine.
 
 ## Open items
 
-@@OPEN12@@
+Release 1.2:
+
+- The `capture_order` case's overflow segment reaches a restart that is
+  still waiting in 13 of its 36 trials, since that window is a few cycles
+  wide. The mutant of the overflow term is caught by them.
+- The crossing check's windows end where the RTL's internal signals show
+  the transfer taken or dropped, which is our reading where the
+  specification gives no timing.
+- The `pclk` registers that the core copies keep their `presetn` reset, as
+  the register map requires. That a copy disturbed by `presetn` is never
+  used rests on the cycle counts in Clocking and resets, Crossings, and on
+  the crossing check, which saw 24 such windows in `apb_reset` and
+  `both_resets` with no LOAD reported and no candidate given.
+- The bench checks that `RESULT` changes with `BUSY` only to within the
+  three `pclk` cycles of an APB read, since the interface gives no latency
+  for `BUSY` to test against exactly.
+- The exception figures in runs/signoff.csv were recorded on the first
+  release 1.2 run's routed base, before its ECO rounds (runs/16).
 
 Carried from release 1.0:
 
-
-- The clock tree misses its aims after three attempts. On the fifth
-  one-piece run's top `clk_core` has 0.473 ns of skew over its 5,499 top
-  flops at the slow corner, and 0.769 ns with the slices' own insertion
-  added at their clock pins; 511 `pclk` and 16 `clk_core` flops lie over
-  150 um from their driver (build/top9a had 0.651 ns, 592 and 61). The
+- The clock tree misses its aims after three attempts. On release 1.2's top `clk_core` has
+  0.440 ns of skew over its 5,531 top flops at the slow corner, and 498
+  `pclk` and 5 `clk_core` flops lie over 150 um from their driver.
+  In release 1.0 the figures were 0.473 ns, 511 and 16. The
   far registers hang from gates with few registers spread along the spine (the APB
   table's 32 words, the term registers, the ten mask gates). A placement
   region per word stopped global placement (RSZ-2008), drawing each word to
