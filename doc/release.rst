@@ -10,7 +10,7 @@ the top from its sources, with the slice unchanged.
 - ``SEQ_ERR`` could reach ``CAPTURE`` beside the index from before the
   restart that it reports, or with ``VALID`` at 0 just after one, because
   the bit was set when the out-of-order close was taken and the index
-  changed only when its summary was committed, 13 to 21 cycles later. The
+  changed only when its summary was committed, some cycles later. The
   bit is now set by that commit, or with ``OVERFLOW`` and the emptied index
   when an overflow drops the close first (interface specification, The
   index).
