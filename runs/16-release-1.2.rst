@@ -196,11 +196,22 @@ matters where the driver inside the slice also feeds logic. Sign-off's
 the flat run shows it. Release 1.0 had +0.143 ns flat with the same slice.
 Its top's repeaters on that net were not examined.
 
-Two fixes were not tried for lack of time: a top buffer beside each slice
-scan output pin, which holds the slice's 10 fF port load, or, in the slice's ECO
-round, the functional loads kept on the flop's own net as the top's second
-round already does for its own scan outputs. The first leaves the slice
-as signed off. The miss stands in ``signoff/pending``. The fast-corner flat
+The budget is broken at every slice output, not only there.
+``runs/16-slice-port-loads.tcl`` reads the closing top with sign-off's slow
+extraction and a run-time copy of the slice's slow view whose outputs carry
+a ``max_capacitance`` of 10 fF. All 120 slice output pins exceed it, from
+0.01 to 0.41 pF (``u_slice1/scan_out[7]``, 0.41 pF; ``u_slice0/scan_out[4]``,
+0.40 pF; ``runs/16-slice-port-loads.txt``). Where a registered output's
+driver feeds nothing else, the top times the larger load through the
+slice's view. Only a driver that also feeds logic inside the slice breaks
+a path that neither level sees.
+
+Two fixes were not tried for lack of time. The slice's views could carry
+that ``max_capacitance`` on every output, so that the top's repair puts a
+buffer beside each slice output pin and sign-off's ``electrical`` check at
+the top holds the budget; this leaves the slice as signed off. Or the
+slice's ECO round could keep the functional loads on the flop's own net,
+as the top's second round already does for its own scan outputs. The miss stands in ``signoff/pending``. The fast-corner flat
 run did not start after the slow one failed, so flat hold is unchecked on
 this layout.
 
