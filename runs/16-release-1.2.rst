@@ -206,12 +206,20 @@ driver feeds nothing else, the top times the larger load through the
 slice's view. Only a driver that also feeds logic inside the slice breaks
 a path that neither level sees.
 
-Two fixes were not tried for lack of time. The slice's views could carry
-that ``max_capacitance`` on every output, so that the top's repair puts a
-buffer beside each slice output pin and sign-off's ``electrical`` check at
-the top holds the budget; this leaves the slice as signed off. Or the
-slice's ECO round could keep the functional loads on the flop's own net,
-as the top's second round already does for its own scan outputs. The miss stands in ``signoff/pending``. The fast-corner flat
+One trial ran on the one-piece run's top after it, with no committed
+change: the slice's three views in that clone were given the 10 fF
+``max_capacitance`` on every output, and ``make top-eco3-route`` ran a
+third ECO round on the ``eco2`` database. Its ``repair_design`` repaired
+the 120 nets with 2,728 buffers, its setup repair stopped at -2.053 ns on
+``scan_out[33]``, and sign-off's slack run on that database read
+``output_setup`` -2.333 ns from ``u_slice1/scan_out[7]`` to
+``scan_out[33]`` (9 endpoints). The flat run on it did not judge, since
+105 drivers had partial parasitics with the flow's netlist. A limit on the
+views alone therefore overshoots. Two fixes are left: one buffer placed
+beside each slice output pin at the top, which holds the slice's port load
+and leaves the slice as signed off, or the slice's ECO round keeping the
+functional loads on the flop's own net, as the top's second round already
+does for its own scan outputs. The miss stands in ``signoff/pending``. The fast-corner flat
 run did not start after the slow one failed, so flat hold is unchecked on
 this layout.
 

@@ -147,10 +147,12 @@ Release 1.2:
   top loads every slice output with 0.01 to 0.41 pF where the slice's
   sign-off assumes 10 fF (`runs/16-slice-port-loads.txt`), and
   `scan_out[4]`'s driver inside the slice also feeds the walker's
-  single-cycle step. Giving the slice's views a 10 fF `max_capacitance` on
-  every output, so that the top buffers each slice output beside its pin,
-  was not tried (runs/16, Flat timing). The fast-corner flat run did not
-  start, so flat hold is unchecked on this layout.
+  single-cycle step. A 10 fF `max_capacitance` on the slice views'
+  outputs, tried as a third ECO round after the run, made the top's repair
+  add 2,728 buffers and left scan outputs 2.33 ns short; one buffer beside
+  each slice output pin is not yet tried (runs/16, Flat timing). The
+  fast-corner flat run did not start, so flat hold is unchecked on this
+  layout.
 - The exception figures in runs/signoff.csv were recorded on the first
   release 1.2 run's routed base, before its ECO rounds (runs/16).
 
