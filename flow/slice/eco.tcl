@@ -40,6 +40,7 @@ global_route -start_incremental
 # The scan ports are joined to their chains after the port buffers were
 # placed, so each one still meets a flop directly.
 set buffer_count 0
+set moved_load_count 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match {scan_in*} $name] && ![string match {scan_out*} $name]} {
@@ -64,8 +65,43 @@ foreach bterm [$block getBTerms] {
   set index [incr buffer_count]
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
     -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+  # insert_buffer hangs every load of an output's net on the new buffer, so a
+  # chain's last flop that also feeds logic would reach that logic through
+  # the port's driver, whose delay then follows the top's load on the pin,
+  # which the slice's 10 fF port load does not show. Those loads go back to
+  # the flop's side, and the port buffer drives the port alone. Antenna
+  # diodes stay on the wire that they guard.
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set port_net [$bterm getNet]
+    set port_driver ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set port_driver [$iterm getInst]
+      }
+    }
+    set flop_net ""
+    foreach iterm [$port_driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set flop_net [$iterm getNet]
+      }
+    }
+    if {$flop_net eq "" || $flop_net eq "NULL"} {
+      error "eco: no input net on the port buffer of $name"
+    }
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getInst] eq $port_driver} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $flop_net
+      incr moved_load_count
+    }
+  }
 }
-puts "eco: $buffer_count scan ports buffered"
+puts "eco: $buffer_count scan ports buffered, $moved_load_count loads moved off output port buffers"
 
 # SRAM READ DATA BUFFERS
 # The kit limits an SRAM output to 64 fF, and repair_design leaves macro
