@@ -51,7 +51,7 @@ TOP_CLOSURE ?= top-eco2
 TOP_FINAL_VARIANT = $(patsubst top-%,%,$(TOP_CLOSURE))
 
 signoff: clean
-	$(MAKE) --no-print-directory slice-eco2
+	$(MAKE) --no-print-directory slice-eco3
 	$(MAKE) --no-print-directory slice-abstract
 	$(MAKE) --no-print-directory -j 2 signoff-slice top-build
 	$(MAKE) --no-print-directory signoff-top

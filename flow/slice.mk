@@ -22,18 +22,17 @@ SLICE_ECO_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TSE_ROOT)/flow/slice/config.mk TSE_ROOT=$(TSE_ROOT) \
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco NUM_CORES=$(SLICE_CORES)
 
-# Second ECO round, on sign-off's extraction of the first round's database
-SLICE_ECO2_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/tse_slice/eco2
-SLICE_ECO2_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+# Later ECO rounds, each on sign-off's extraction of the round before
+slice_round_results = $(SLICE_WORK)/results/ihp-sg13g2/tse_slice/$(1)
+slice_round_orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TSE_ROOT)/flow/slice/config.mk TSE_ROOT=$(TSE_ROOT) \
-  WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco2 NUM_CORES=$(SLICE_CORES)
-SLICE_ECO_SIGNOFF = $(SLICE_WORK)/eco-signoff
+  WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(SLICE_CORES)
 
 # Latest database from the ECO back to placement
-SLICE_LATEST = $(firstword $(wildcard $(SLICE_ECO2_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.odb \
+SLICE_LATEST = $(firstword $(wildcard $(foreach round,eco3 eco2 eco,$(call slice_round_results,$(round))/6_final.odb) \
   $(addprefix $(SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-eco slice-eco2 slice-report slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-eco slice-eco2 slice-eco3 slice-report slice-abstract
 .PHONY: slice-check-floorplan slice-check-floorplan-bad slice-clean-layout slice-clean
 
 # STAGES
@@ -68,22 +67,31 @@ slice-eco: slice-finish
 	  SLICE_BASE_SPEF=$(SLICE_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
 	$(SLICE_ECO_ORFS) do-6_report do-gds
 
-# The second round repairs on the extraction that sign-off makes of the first
-# round's database, which has the rerouted nets' wires and sign-off's
-# capacitance scaling at each corner.
+# A later round repairs on the extraction that sign-off makes of the round
+# before, which has the rerouted nets' wires and sign-off's capacitance
+# scaling at each corner. Its repair works on estimates for the nets that it
+# reroutes, and the second round has left a few hundred picoseconds of setup
+# on such nets, which the third round takes back on a handful of nets.
 # The slack run is for its extraction: its verdict is what the round repairs,
 # so only a missing SPEF stops the target.
+define slice_round
+cd $(TSE_ROOT) && { signoff run signoff/tse_slice.toml -D variant=$(1) --only slack \
+  -j 8 --out $(SLICE_WORK)/$(1)-signoff || true; } \
+  && test -s $(SLICE_WORK)/$(1)-signoff/parasitics/slow_1p08V_125C.spef \
+  && test -s $(SLICE_WORK)/$(1)-signoff/parasitics/fast_1p32V_m40C.spef
+mkdir -p $(call slice_round_results,$(2))
+cp $(call slice_round_results,$(1))/6_final.odb $(call slice_round_results,$(2))/6_0_routed.odb
+cp $(call slice_round_results,$(1))/6_1_fill.sdc $(call slice_round_results,$(2))/6_0_routed.sdc
+$(call slice_round_orfs,$(2)) run RUN_SCRIPT=$(TSE_ROOT)/flow/slice/eco.tcl \
+  SLICE_ECO_SPEF_DIR=$(SLICE_WORK)/$(1)-signoff/parasitics RUN_LOG_NAME_STEM=6_0_eco
+$(call slice_round_orfs,$(2)) do-6_report do-gds
+endef
+
 slice-eco2: slice-eco
-	cd $(TSE_ROOT) && { signoff run signoff/tse_slice.toml -D variant=eco --only slack \
-	  -j 8 --out $(SLICE_ECO_SIGNOFF) || true; } \
-	  && test -s $(SLICE_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	  && test -s $(SLICE_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-	mkdir -p $(SLICE_ECO2_RESULTS)
-	cp $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO2_RESULTS)/6_0_routed.odb
-	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO2_RESULTS)/6_0_routed.sdc
-	$(SLICE_ECO2_ORFS) run RUN_SCRIPT=$(TSE_ROOT)/flow/slice/eco.tcl \
-	  SLICE_ECO_SPEF_DIR=$(SLICE_ECO_SIGNOFF)/parasitics RUN_LOG_NAME_STEM=6_0_eco
-	$(SLICE_ECO2_ORFS) do-6_report do-gds
+	$(call slice_round,eco,eco2)
+
+slice-eco3: slice-eco2
+	$(call slice_round,eco2,eco3)
 
 # Placed timing at the slow corner, and a picture of the layout
 slice-report:
@@ -136,7 +144,7 @@ slice-check-floorplan-bad:
 # the layout stages and run them again.
 slice-clean-layout:
 	$(SLICE_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
-	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_ECO2_RESULTS) $(SLICE_ECO_SIGNOFF)
+	rm -rf $(foreach round,eco eco2 eco3,$(call slice_round_results,$(round)) $(SLICE_WORK)/$(round)-signoff)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

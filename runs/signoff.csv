@@ -11,10 +11,10 @@ tse_slice,core_area_um2,1.29817e+06
 tse_slice,die_area_um2,1.31547e+06
 tse_slice,excepted_endpoints,0
 tse_slice,exceptions,4
-tse_slice,hold_slack_ns,0.055606
+tse_slice,hold_slack_ns,0.055851
 tse_slice,period_ns,7.5
 tse_slice,power_mw,25.6675
-tse_slice,setup_slack_ns,0.150647
+tse_slice,setup_slack_ns,0.30269
 tse_slice,synth_cells,12907
 tse_slice,timed_endpoints,23502
 tse_slice,wire_length_um,1.25342e+06

@@ -34,7 +34,7 @@ check_flat_libs = $(call check_cells,$(1)) $(call check_slice_srams,$(1)) $(call
 # DATABASES AND PARASITICS
 # The latest routed or clocked database of a level. Extracted parasitics
 # belong only to the final one: signoff's for the corner, else the flow's.
-CHECK_SLICE_ECO_RESULTS ?= $(patsubst %/6_final.odb,%,$(firstword $(wildcard $(addprefix $(CHECKS_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/,eco2/6_final.odb eco/6_final.odb))))
+CHECK_SLICE_ECO_RESULTS ?= $(patsubst %/6_final.odb,%,$(firstword $(wildcard $(addprefix $(CHECKS_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/,eco3/6_final.odb eco2/6_final.odb eco/6_final.odb))))
 CHECK_SLICE_ODB ?= $(firstword $(wildcard $(CHECK_SLICE_ECO_RESULTS)/6_final.odb \
   $(addprefix $(CHECK_SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
 CHECK_TOP_ODB ?= $(firstword $(wildcard $(addprefix $(dir $(CHECK_TOP_RESULTS)),eco2/6_final.odb eco/6_final.odb) \

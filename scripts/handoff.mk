@@ -23,7 +23,7 @@ HANDOFF_PYTHON_DB := openroad -python -exit -no_splash -threads 2
 # The databases that sign-off read and its folder for each level. The
 # constraints and the scan package come from a commit, so that edits in the
 # work tree during a hand-off can't reach it.
-HANDOFF_SLICE_ODB ?= $(HANDOFF_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/eco2/6_final.odb
+HANDOFF_SLICE_ODB ?= $(HANDOFF_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/eco3/6_final.odb
 HANDOFF_SLICE_GDS ?= $(HANDOFF_SLICE_ODB:.odb=.gds)
 HANDOFF_SLICE_VIEWS ?= $(HANDOFF_ROOT)/build/slice/abstract
 HANDOFF_TOP_ODB ?= $(HANDOFF_ROOT)/build/top/results/ihp-sg13g2/tse_top/$(HANDOFF_TOP_VARIANT_$(HANDOFF_RELEASE))/6_final.odb

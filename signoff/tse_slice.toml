@@ -2,10 +2,10 @@ include = "signoff/tse_slice.limits.toml"
 design = "designs/tse_slice.json"
 patience = 3
 
-# The routed database of the last ECO round; the second round's make target
-# reads the first round's with -D variant=eco.
+# The routed database of the last ECO round; the later rounds' make targets
+# read the round before with -D variant=eco or eco2.
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 # Power at the peak workload: the unpruned search of test=workload, between
 # the two figures that the bench prints around it, while the capture bus

@@ -48,7 +48,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "tse_slice"
 lef = "build/slice/abstract/tse_slice.lef"
-gds = "build/slice/results/ihp-sg13g2/tse_slice/eco2/6_final.gds"
+gds = "build/slice/results/ihp-sg13g2/tse_slice/eco3/6_final.gds"
 lib = { slow = "build/slice/abstract/tse_slice_slow.lib", typical = "build/slice/abstract/tse_slice_typ.lib", fast = "build/slice/abstract/tse_slice_fast.lib" }
 
 # Bits that the interface leaves unused

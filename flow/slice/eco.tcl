@@ -41,6 +41,7 @@ global_route -start_incremental
 # placed, so each one still meets a flop directly.
 set buffer_count 0
 set moved_load_count 0
+set logic_buffer_count 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match {scan_in*} $name] && ![string match {scan_out*} $name]} {
@@ -68,40 +69,42 @@ foreach bterm [$block getBTerms] {
   # insert_buffer hangs every load of an output's net on the new buffer, so a
   # chain's last flop that also feeds logic would reach that logic through
   # the port's driver, whose delay then follows the top's load on the pin,
-  # which the slice's 10 fF port load does not show. Those loads go back to
-  # the flop's side, and the port buffer drives the port alone. Antenna
-  # diodes stay on the wire that they guard.
+  # which the slice's 10 fF port load does not show. Those loads move to a
+  # second buffer on the flop's net, placed among them, and the port buffer
+  # drives the port alone. Antenna diodes stay on the wire that they guard.
   if {[$bterm getIoType] eq "OUTPUT"} {
     set port_net [$bterm getNet]
-    set port_driver ""
+    set port_buffer [[$port_net getFirstOutput] getInst]
+    set logic_loads {}
+    set sum_x 0
+    set sum_y 0
     foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set port_driver [$iterm getInst]
-      }
-    }
-    set flop_net ""
-    foreach iterm [$port_driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set flop_net [$iterm getNet]
-      }
-    }
-    if {$flop_net eq "" || $flop_net eq "NULL"} {
-      error "eco: no input net on the port buffer of $name"
-    }
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm getInst] eq $port_driver} {
+      set load_inst [$iterm getInst]
+      if {$load_inst eq $port_buffer || [[$load_inst getMaster] getName] eq "sg13g2_antennanp"} {
         continue
       }
-      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-        continue
+      lappend logic_loads $iterm
+      lassign [$load_inst getLocation] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    if {[llength $logic_loads] > 0} {
+      set logic_buffer [odb::dbInst_create $block [$port_buffer getMaster] eco_logic_buffer_$index]
+      set logic_net [odb::dbNet_create $block eco_logic_net_$index]
+      $logic_buffer setLocation [expr {$sum_x / [llength $logic_loads]}] [expr {$sum_y / [llength $logic_loads]}]
+      $logic_buffer setPlacementStatus PLACED
+      [$logic_buffer findITerm A] connect [[$port_buffer findITerm A] getNet]
+      [$logic_buffer findITerm X] connect $logic_net
+      foreach iterm $logic_loads {
+        $iterm disconnect
+        $iterm connect $logic_net
       }
-      $iterm disconnect
-      $iterm connect $flop_net
-      incr moved_load_count
+      incr logic_buffer_count
+      incr moved_load_count [llength $logic_loads]
     }
   }
 }
-puts "eco: $buffer_count scan ports buffered, $moved_load_count loads moved off output port buffers"
+puts "eco: $buffer_count scan ports buffered, $moved_load_count loads of output ports moved to $logic_buffer_count logic buffers"
 
 # SRAM READ DATA BUFFERS
 # The kit limits an SRAM output to 64 fF, and repair_design leaves macro

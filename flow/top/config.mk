@@ -24,7 +24,7 @@ export SYNTH_BLACKBOXES = tse_slice
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SPINE_SRAM).lef \
   $(wildcard $(SLICE_VIEWS)/tse_slice.lef)
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SPINE_SRAM).gds \
-  $(wildcard $(TOP_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/eco2/6_final.gds)
+  $(wildcard $(TOP_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/eco3/6_final.gds)
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF,
 # which stops repair_design. The flow reads copies with 0.064 pF, the top of
 # the SRAM's own load table, written by flow/top.mk.

@@ -3,7 +3,7 @@ SCAN_WORK := $(SCAN_ROOT)/build/scan
 SCAN_STAGES := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb
 SCAN_SLICE_RESULTS := $(SCAN_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/base
 SCAN_TOP_RESULTS := $(SCAN_ROOT)/build/top/results/ihp-sg13g2/tse_top/base
-SCAN_SLICE_ECO := $(wildcard $(addprefix $(SCAN_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/,eco2/6_final.odb eco/6_final.odb))
+SCAN_SLICE_ECO := $(wildcard $(addprefix $(SCAN_ROOT)/build/slice/results/ihp-sg13g2/tse_slice/,eco3/6_final.odb eco2/6_final.odb eco/6_final.odb))
 SCAN_SLICE_ODB = $(firstword $(wildcard $(SCAN_SLICE_ECO) $(addprefix $(SCAN_SLICE_RESULTS)/,$(SCAN_STAGES))))
 SCAN_TOP_ODB = $(firstword $(wildcard $(addprefix $(SCAN_ROOT)/build/top/results/ihp-sg13g2/tse_top/,eco2/6_final.odb eco/6_final.odb) \
   $(addprefix $(SCAN_TOP_RESULTS)/,$(SCAN_STAGES))))
