@@ -225,9 +225,9 @@ Scan and clock gating
 ---------------------
 
 * Full scan at both levels, with chains for each clock domain and no lockup
-  latches. ``tse_pkg`` sets eight chains in each slice, eleven for the top's
-  ``clk_core`` flops and six for its ``pclk`` flops, so the top has 49
-  ``scan_in`` and 49 ``scan_out`` ports.
+  latches. ``tse_pkg`` sets eight chains in each slice, twelve for the top's
+  ``clk_core`` flops and six for its ``pclk`` flops, so the top has 50
+  ``scan_in`` and 50 ``scan_out`` ports.
 * The chains of a level stay within 10% of each other in length.
 * The slice's chains leave on the slice's scan ports and run straight to
   top-level ports, so no top-level chain passes through a slice.
@@ -296,7 +296,7 @@ derate.
      - 11.4 ns
      - clock to output, about 0.8 mm up the channel, port buffer
    * - ``scan_in``, ``scan_out``
-     - south
+     - west and east
      - 10 ns
      - the rest of 40 ns
      - port to the first scan flop of a chain, or the last one to the port

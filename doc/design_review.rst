@@ -193,12 +193,14 @@ Found while the floorplan and clocking notes were derived.
        cycle to pop its done tokens, so the stream keeps up with the walk
        (8 cycles a superblock) only up to 7 candidates a superblock.
      - medium
-     - The limit is to be stated for searches with at most 448 candidates (7
-       in each superblock on average, the result FIFOs taking local excess).
-       Above that a search takes about C + 64 + 18 cycles for C candidates.
-       The interface specification (Candidate stream) now states it.
-     - ``test=workload`` holds the stated case (about one block in four a
-       candidate). No run yet times a dense search.
+     - The limit is stated as ``RESULT.CYCLES`` for searches with at most
+       four candidates in each superblock (532, or 534 with closes during
+       the search), with a bound of 544 + the sum of ``max(0, c - 7)`` over
+       the superblocks for any placement (interface specification,
+       Candidate stream).
+     - ``test=workload`` (about one block in four a candidate) and the
+       measurement bench of runs/18, whose placements reach every block a
+       candidate.
    * - 15
      - Slice results cannot move at one a cycle if ``res_ready`` is
        registered on entry like the other slice inputs. In cycle t the slice

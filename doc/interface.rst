@@ -5,9 +5,9 @@ Nagaland-TSE is the indexed trace search engine of a deep-memory protocol
 analyzer. While a capture runs it summarizes each 8 MiB block of capture
 memory (1,024 blocks, 8 GiB) into a 128-bit bloom bitmap, a timestamp range
 and four skip pointers. A search over APB then returns the numbers of the
-blocks that may hold the records it asks for, newest first, on a 32-bit
-stream. This note gives everything that is seen at the ports and in the
-registers, fully enough to build a testbench from. Internal structure is in
+blocks that may hold the records it asks for, in descending block number,
+on a 32-bit stream. This note gives everything that is seen at the ports and
+in the registers, fully enough to build a testbench from. Internal structure is in
 ``plan.rst``.
 
 ``NUM_TERMS`` is the number of search terms, set in ``tse_pkg`` (10 in this
@@ -201,8 +201,9 @@ Records and block closes arrive on ``clk_core`` while ``rst_core_n`` is high.
 A record may come in every cycle. Each record belongs to the block that the
 next close names, and a record presented in the same cycle as ``bc_valid``
 belongs to the block being closed. Records before the first close after reset
-belong to that first block. The close passes through the hasher's pipeline
-beside the records, so no record moves to the wrong block.
+belong to that first block. A core reset also drops the records of the block
+being built. The close passes through the hasher's pipeline beside the
+records, so no record moves to the wrong block.
 
 A block's summary holds:
 
@@ -236,10 +237,13 @@ capture has wrapped when ``OLDEST > NEWEST``.
   block's summary is committed. If an overflow drops the restarting close
   before that, ``SEQ_ERR`` is set with ``OVERFLOW`` and the emptied index.
 * Summaries are written in the order of their closes, one at a time. Up to two
-  closed blocks may wait for their summaries to be written, and each takes 8
-  cycles. A close that finds two waiting is dropped: it sets the sticky
-  ``OVERFLOW`` bit and empties the index, which restarts at the next close.
-  Closes 8 or more cycles apart never overflow.
+  closed blocks, the one being written included, may wait for their
+  summaries, and each takes 8 cycles. A close that finds two waiting is
+  dropped: it sets the sticky ``OVERFLOW`` bit and empties the index, which
+  restarts at the next close. A dropped close sets ``OVERFLOW`` alone,
+  whatever its number. ``SEQ_ERR`` comes with it only from a restarting
+  close that was still waiting (above). Closes 8 or more cycles apart never
+  overflow.
 * A core reset empties the index and clears both sticky bits. The SRAMs are
   not cleared, and the blocks that they still hold are never searched.
 
@@ -288,6 +292,10 @@ the search starts. Without a link, every such block is tested. With a link
   closes between a status read and START is handled like a close during the
   search.
 
+A close whose ``bc_valid`` is sampled at least 22 ``clk_core`` cycles before
+the edge that takes the synchronized START is in the search. A later one is
+handled like a close during the search.
+
 Candidates leave in descending block number, each block at most once. The
 search ends with one end beat.
 
@@ -327,14 +335,21 @@ high. ``cand_valid`` never falls, and ``cand_data`` never changes, before the
 beat is taken. There is at most one beat a cycle. ``cand_valid`` is low while
 the core is in reset.
 
-A search that tests every block of ``[0, 1023]`` takes at most 530 cycles from
-START taking effect in the core to its end beat being taken, with
-``cand_ready`` high and no more than one block in four a candidate. The
-slices test two blocks a cycle between them and the stream carries one beat a
-cycle, so a search with more candidates is paced by the stream instead.
-The same bound holds for a search with a link named when every block of the
-range lies on the link's chains. A search in which level 1 prunes every
-superblock of the range ends within 100 cycles, since level 1 reads one
+The time of a search is given as ``RESULT.CYCLES``. A search that tests every
+block of ``[0, 1023]``, with ``cand_ready`` high and at most four candidates in
+each superblock, has ``CYCLES`` of at most 532, or 534 with closes during the
+search. The slices read each superblock's 16 blocks in 8 cycles, and the
+stream carries one beat a cycle and takes one more cycle for each superblock.
+A superblock with ``c`` candidates therefore costs 8 cycles, or ``c + 1``
+where that is more. Each slice holds only about 11 results ahead of the
+merger, so a cluster of candidates is not absorbed. For any placement of the
+candidates, ``CYCLES`` is at most 544 + the sum of
+``max(0, c - 7)`` over the 64 superblocks (1,120 when every block is a
+candidate). A cluster read last ends latest (256 candidates in blocks 0 to
+255 take 673 cycles, in blocks 768 to 1023 648). With a link named and every
+block of the range on the link's chains, the slices read the same blocks in
+the same order, so the same bounds hold. A search in which level 1 prunes
+every superblock of the range ends within 100 cycles, since level 1 reads one
 superblock a cycle and no slice reads a block.
 
 Capture bus
@@ -348,8 +363,9 @@ Registers
 ---------
 
 Registers are 32 bits wide on ``pclk``. Addresses not listed read as 0 and
-ignore writes, without an error. Fields not listed read as 0. Reset values
-apply after ``presetn``.
+ignore writes, without an error. Writes to ``ID``, ``PARAM``, ``STATUS``,
+``CAPTURE`` and ``RESULT`` are ignored without an error. Fields not listed
+read as 0. Reset values apply after ``presetn``.
 
 .. list-table::
    :header-rows: 1
@@ -465,12 +481,19 @@ Term registers exist for ``t < NUM_TERMS`` and table words for
      - the core is out of reset, holds no search or LOAD in progress, and has
        had its last end beat taken, as seen through a synchronizer
 
+``LOADING`` and ``LOADED`` change on the fourth ``pclk`` rising edge after
+the ``clk_core`` edge of the core's load report, and ``BUSY``, ``LOCKED``
+and ``RESULT`` on the fourth after the edge that takes the end beat, or the
+fifth if the synchronizer resolves late.
+
 ``CAPTURE`` is a copy of the core's index status taken through a handshake,
-so it is consistent but may lag the core by up to about 500 ns. From the
+so it is consistent but lags the core. With ``pclk`` at 50 MHz, ``CAPTURE``
+shows a close within 500 ns of the cycle of its ``bc_valid``. From the
 first copy after either reset, every value read is a state that the index
 passed through, in order, and a core reset never leaves a mix of two states.
 After ``presetn`` alone, ``CAPTURE`` reads 0 until the first copy arrives,
-within about 500 ns of the release. ``VALID`` is 0 while the index is empty.
+within about 500 ns of the release. ``VALID`` is 0 while the index is
+empty, and ``NEWEST`` and ``OLDEST`` have no meaning while ``VALID`` is 0.
 ``WRAPPED`` is ``VALID and OLDEST > NEWEST``.
 
 Search result
@@ -520,8 +543,8 @@ is taken, and no reset clears that copy.
    * - both resets
      - returns to 0
 
-``RESULT`` never holds a mix of two searches. It reads normally in the first
-cycle after either reset has been released.
+``RESULT`` never holds a mix of two searches, and it reads normally as soon
+as the APB port takes transfers again after either reset (Resets).
 
 Commands and refusals
 ~~~~~~~~~~~~~~~~~~~~~
@@ -559,8 +582,10 @@ access phase and changes nothing. Reads are never refused.
      - never
      - nothing
 
-A LOAD takes about 100 core cycles at ten terms. START after a search needs no new LOAD:
-each search uses the configuration of the last LOAD.
+A LOAD takes 2 + 6 x ``NUM_TERMS`` + ``TABLE_SIZE`` / 32 ``clk_core`` cycles
+(94 at ten terms) from the edge that takes the synchronized LOAD to its load
+report. START after a search needs no new LOAD, because each search uses the
+configuration of the last LOAD.
 
 Resets
 ------
@@ -583,7 +608,8 @@ and overlap in any way.
        and closes are ignored until the reset has been released. On the APB
        side ``CORE_RESET`` reads 1 and ``LOADING``, ``LOADED``, ``BUSY`` and
        ``LOCKED`` are cleared, so a LOAD is needed before the next START. The
-       APB registers keep their values.
+       writable APB registers keep their values. ``CAPTURE`` reads 0 from the
+       ``pclk`` cycle after ``CORE_RESET`` reads 1.
    * - ``presetn`` alone
      - All registers return to their reset values and no APB transfer is
        accepted. The core cancels a LOAD in progress and aborts a running
@@ -595,9 +621,11 @@ and overlap in any way.
 
 No phantom command, load report or search end appears after either reset,
 whatever the number of earlier commands and wherever a crossing was when the
-reset came. Ports accept nothing while the logic behind them is in reset. In
-the first cycle after a reset has been released (as seen by that domain's
-synchronizer) the ports work normally.
+reset came. Ports accept nothing while the logic behind them is in reset.
+After a reset pin rises, the ports of its domain take input from the third
+rising edge of their clock, or the fourth if the synchronizer resolves late.
+Records and closes before then are ignored. The APB master must not begin a
+transfer before then, because such a transfer is never answered.
 
 Test mode
 ---------

@@ -307,10 +307,12 @@ Cycle budget
 ~~~~~~~~~~~~
 
 An unpruned search reads 256 blocks in each slice, two cycles each, so 512
-cycles. The budget of 530 leaves 18 cycles for the start, the level-1 scan's
-first survivor, the slice's port registers and FIFO, the SRAM read, the term
-test, the result FIFO, the merger and the output register. The design aims at
-no more than 524.
+cycles. The start, the level-1 scan's first survivor, the slice's port
+registers and FIFO, the SRAM read, the term test, the result FIFO, the merger
+and the output register add 16, so a search of ``[0, 1023]`` with no
+candidate has ``CYCLES`` of 528. Up to four candidates in each superblock
+fit in the walk's spare cycles and add at most 4 (interface specification,
+Candidate stream).
 
 Crossings
 ---------

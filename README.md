@@ -4,9 +4,9 @@ Nagaland-TSE is the indexed trace search engine of a deep-memory protocol
 analyzer. While a capture runs it summarizes each 8 MiB block of the 8 GiB
 capture memory into a 128-bit bloom bitmap, a timestamp range and four skip
 pointers. A search of up to ten terms, set over APB, returns the numbers of
-the blocks that may hold matching records, newest first. It is built in IHP
-SG13G2 at 133.33 MHz as one top level, `tse_top`, with four copies of the
-hardened slice `tse_slice`, each holding four SRAMs.
+the blocks that may hold matching records, in descending block number. It
+is built in IHP SG13G2 at 133.33 MHz as one top level, `tse_top`, with four
+copies of the hardened slice `tse_slice`, each holding four SRAMs.
 
 ![The top from the one-piece run's second ECO round, routing hidden: the four slices, the two spine SRAMs and the spine's units told apart by colour](runs/tse_top_units.png)
 
@@ -43,8 +43,10 @@ the row says otherwise.
 | SEQ_ERR in `CAPTURE` | shown only with the restart that it reports (interface specification, The index) | bench case `capture_order`: every back-to-back read is an index state, in order; the same case on the release 1.1 sources gives 209 stray reads | top sign-off `bench` (run `test=closes,capture_order`) in the one-piece run; runs/16 | met |
 | `CAPTURE` through a core reset | the old word whole or 0, never torn | `make crossing` 6 of 6: no qualified-data source changes while its transfer is in flight (the 1.1 sources: 34 status-word changes in `core_reset`, 23 taken by `pclk`) | `make crossing` in `make signoff-own`; runs/16 | met |
 | reset pins to the reset synchronizers | 5 ns (Clocking and resets, Crossings) | arrival 0.60 to 0.84 ns, slack 3.78 ns at worst, over the six synchronizer pins at the slow corner with sign-off's extraction; the rest of each reset tree keeps one `clk_core` period | `runs/16-reset-bound.tcl` on the one-piece run's top (`runs/16-reset-bound.txt`); top sign-off `exceptions`, `constrained` and `slack` | met |
-| search of [0,1023], one block in four a candidate | at most 530 cycles | 526 cycles | top sign-off, bench `test=workload` | met |
-| the same search with a link over a full chain | at most 530 cycles | 524 cycles | the same run | met |
+| search of [0,1023], at most four candidates in each superblock | `RESULT.CYCLES` at most 532, or 534 with closes during the search (interface specification, Candidate stream) | worst 532 over 101 placements without closes, 534 over 2,400 close patterns; 526 in `test=workload` (about one block in four a candidate) | `runs/18-figures/run.sh` (runs/18); top sign-off `bench` | met |
+| the same search, any placement | at most 544 + the sum of `max(0, c - 7)` over the superblocks | held in 203 searches, 9 cycles to spare at least (673 for blocks 0 to 255, 1,105 for every block) | `runs/18-figures/run.sh` (runs/18) | met |
+| the same search with a link over a full chain | as without a link | 524 cycles in `test=workload` | top sign-off `bench` | met |
+| interface timing figures | as stated in the interface specification (Resets, Search, The index, Registers, Commands) | ports take input from the third edge after a reset pin rises; a close is in a search from 22 cycles before the START edge (14 with no summary ahead); `CAPTURE` shows a close within 402 ns; LOAD 94 cycles at ten terms (58 at eight, 40 at six); STATUS changes on the fourth `pclk` edge | `runs/18-figures/run.sh` (runs/18) | met |
 | search that level 1 prunes entirely | at most 100 cycles | 77 cycles | the same run | met |
 | `RESULT` (release 1.1) | the register as specified, reset rules included | read after every search in every bench case, with a core reset at every `pclk` offset from the end beat to `BUSY` clearing | the same run | met |
 | bench, both levels | every run passes | top 16 of 16 items, slice 15 of 15 | both sign-off runs | met |
@@ -83,9 +85,15 @@ hand-offs are built by `make handoff` at those commits.
 
 ## RTL freeze
 
-RTL was frozen at commit c3b8ce1 for release 1.0. The changes since then
-are release 1.1's `RESULT` register and release 1.2's two mends, each with a
-failing test behind it, at commit 1bde3bf; the slice's RTL is unchanged.
+Release 1.0's RTL is that of commit f6727a7, the last change to `rtl/`
+before its layout. The freeze came at c3b8ce1, and two changes followed it
+from the top's timing reports (107d170: the bitmap register after the term
+hash, RANGE and LINK taken on the synchronized START, clock gates per spine
+region and 12 `clk_core` chains; f6727a7: one clock gate per register
+again). Since release 1.0 the RTL has changed at commit 1bde3bf, which holds
+release 1.1's `RESULT` register and release 1.2's two mends, each with a
+failing test behind it, and at 36a62b1 (declaration order only). The
+slice's RTL has not changed since f6727a7.
 Coverage is 100 % of lines and branches at both levels. The slice outline that gives 52 % is the 202-row
 core of 1,700.16 x 767.34 um in a die of 1,705.92 x 771.12 um (placed
 standard cells 345,195 um2, SRAM 329,030 um2, `make slice-place` at commit
