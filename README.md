@@ -43,7 +43,7 @@ the row says otherwise.
 | SEQ_ERR in `CAPTURE` | shown only with the restart that it reports (interface specification, The index) | bench case `capture_order`: every back-to-back read is an index state, in order; the same case on the release 1.1 sources gives 209 stray reads | top sign-off `bench` (run `test=closes,capture_order`) in the one-piece run; runs/16 | met |
 | `CAPTURE` through a core reset | the old word whole or 0, never torn | `make crossing` 6 of 6: no qualified-data source changes while its transfer is in flight (the 1.1 sources: 34 status-word changes in `core_reset`, 23 taken by `pclk`) | `make crossing` in `make signoff-own`; runs/16 | met |
 | reset pins to the reset synchronizers | 5 ns (Clocking and resets, Crossings) | arrival 0.60 to 0.84 ns, slack 3.78 ns at worst, over the six synchronizer pins at the slow corner with sign-off's extraction; the rest of each reset tree keeps one `clk_core` period | `runs/16-reset-bound.tcl` on the one-piece run's top (`runs/16-reset-bound.txt`); top sign-off `exceptions`, `constrained` and `slack` | met |
-| search of [0,1023], at most four candidates in each superblock | `RESULT.CYCLES` at most 532, or 534 with closes during the search (interface specification, Candidate stream) | worst 532 over 101 placements without closes, 534 over 2,400 close patterns; 526 in `test=workload` (about one block in four a candidate) | `runs/18-figures/run.sh` (runs/18); top sign-off `bench` | met |
+| search of [0,1023], at most four candidates in each superblock | `RESULT.CYCLES` at most 532, or 534 with closes during the search (interface specification, Candidate stream) | worst 532 over 101 placements without closes and 534 over 4,967 searches with closes; 526 in `test=workload` (about one block in four a candidate) | `runs/18-figures/run.sh` (runs/18); top sign-off `bench` | met |
 | the same search, any placement | at most 544 + the sum of `max(0, c - 7)` over the superblocks | held in 203 searches, 9 cycles to spare at least (673 for blocks 0 to 255, 1,105 for every block) | `runs/18-figures/run.sh` (runs/18) | met |
 | the same search with a link over a full chain | as without a link | 524 cycles in `test=workload` | top sign-off `bench` | met |
 | interface timing figures | as stated in the interface specification (Resets, Search, The index, Registers, Commands) | ports take input from the third edge after a reset pin rises; a close is in a search from 22 cycles before the START edge (14 with no summary ahead); `CAPTURE` shows a close within 402 ns; LOAD 94 cycles at ten terms (58 at eight, 40 at six); STATUS changes on the fourth `pclk` edge | `runs/18-figures/run.sh` (runs/18) | met |
