@@ -11,19 +11,14 @@ them. Its ports and registers are specified in the interface specification.
 These notes give what the chip must provide at the block's boundary and what
 it gets back.
 
-Release 1.1 adds the read-only register ``RESULT`` at 0x01C (interface
-specification, Search result) by an ECO on the routed 1.0 top. The outline,
-the pins and their order, the macros, the supply grid and the port budgets
-are those of release 1.0, so every table below holds for both releases,
-with the exceptions noted under Release 1.1 at the end. ``make handoff``
-builds the 1.1 views under ``build/handoff/1.1`` and, with
-``HANDOFF_RELEASE=1.0``, the 1.0 views under ``build/handoff/1.0``.
-
-Both levels are signed off (release note). Every table below was generated
-by ``make handoff`` from the top's database
-``build/top/results/ihp-sg13g2/tse_top/eco2/6_final.odb`` of a clean
-checkout after ``make signoff`` at commit 7f322d1, with its sign-off run in
-``build/signoff/tse_top`` (runs/14).
+These notes are for release 1.2 (release note). Its outline, macros,
+supply grid and port budgets, and the edge, layers and count of every pin
+group, are those of releases 1.0 and 1.1. Release 1.2 is a new layout run,
+so the pins' positions along their edges are its own and its LEF replaces
+the earlier ones. ``make handoff`` builds its views under
+``build/handoff/1.2``. The tables of pins, clock insertion, scan chains
+and supply taps are copied from the hand-off's ``notes`` folder, and the
+run behind them is named in the release note.
 
 Outline
 -------
@@ -83,9 +78,9 @@ west and east edges and in x on the north and south edges.
 
 * Pins on the west and east edges are 0.72 x 0.2 um on Metal3 and Metal5 at
   a pitch of 0.42 um or more on each layer. Metal5 carries the scan ports
-  of the chains through ``u_slice2`` (west) and ``u_slice1`` (east), four
-  ``cap_in`` bits (7, 78, 82 and 85) and five ``cap_out`` bits (64, 66, 80,
-  83 and 86).
+  of the chains through ``u_slice2`` (west) and ``u_slice1`` (east) and some
+  ``cap_in`` and ``cap_out`` bits. ``notes/pins.csv`` in the hand-off gives
+  every pin's layer and position.
 * Pins on the north and south edges are 0.2 x 0.72 um on Metal2 and Metal4 at
   a pitch of 0.48 um or more on each layer.
 
@@ -123,42 +118,42 @@ from the nearest pin, so that its route keeps the clock's spacing rule.
      - output
      - 25
      - 832.86
-     - 1,425.48
+     - 1,424.64
      - Metal3, Metal5
-   * - west
-     - ``rec_tdata[127:0]``
-     - input
-     - 128
-     - 930.30
-     - 1,412.88
-     - Metal3
-   * - west
-     - ``rec_tvalid``
-     - input
-     - 1
-     - 1,106.28
-     - 1,106.28
-     - Metal3
    * - west
      - ``bc_block[9:0]``
      - input
      - 10
-     - 1,122.66
-     - 1,171.80
+     - 937.44
+     - 966.00
      - Metal3
    * - west
      - ``bc_valid``
      - input
      - 1
-     - 1,127.28
-     - 1,127.28
+     - 971.46
+     - 971.46
+     - Metal3
+   * - west
+     - ``rec_tdata[127:0]``
+     - input
+     - 128
+     - 978.60
+     - 1,411.20
+     - Metal3
+   * - west
+     - ``rec_tvalid``
+     - input
+     - 1
+     - 1,152.90
+     - 1,152.90
      - Metal3
    * - north
-     - ``apb_rdata[31:0]``
-     - output
-     - 32
+     - ``apb_addr[11:0]``
+     - input
+     - 12
      - 1,720.32
-     - 1,739.04
+     - 1,755.36
      - Metal2
    * - north
      - ``presetn``
@@ -175,45 +170,45 @@ from the nearest pin, so that its route keeps the clock's spacing rule.
      - 1,720.80
      - Metal4
    * - north
-     - ``apb_addr[11:0]``
-     - input
-     - 12
-     - 1,722.24
-     - 1,755.36
+     - ``apb_rdata[31:0]``
+     - output
+     - 32
+     - 1,721.28
+     - 1,743.84
      - Metal2
    * - north
      - ``apb_ready``
      - output
      - 1
-     - 1,733.28
-     - 1,733.28
+     - 1,735.20
+     - 1,735.20
      - Metal2
    * - north
      - ``apb_sel``
      - input
      - 1
-     - 1,734.24
-     - 1,734.24
+     - 1,735.68
+     - 1,735.68
      - Metal2
    * - north
      - ``apb_enable``
      - input
      - 1
-     - 1,734.72
-     - 1,734.72
+     - 1,736.16
+     - 1,736.16
      - Metal2
    * - north
      - ``apb_slverr``
      - output
      - 1
-     - 1,739.52
-     - 1,739.52
+     - 1,740.00
+     - 1,740.00
      - Metal2
    * - north
      - ``apb_wdata[31:0]``
      - input
      - 32
-     - 1,740.48
+     - 1,740.96
      - 1,755.36
      - Metal2, Metal4
    * - north
@@ -228,14 +223,14 @@ from the nearest pin, so that its route keeps the clock's spacing rule.
      - input
      - 25
      - 829.92
-     - 1,426.32
+     - 1,426.74
      - Metal3, Metal5
    * - east
      - ``scan_out[49:6]``
      - output
      - 25
-     - 831.18
-     - 1,426.74
+     - 830.76
+     - 1,423.80
      - Metal3, Metal5
    * - east
      - ``cap_out[287:0]``
@@ -248,22 +243,22 @@ from the nearest pin, so that its route keeps the clock's spacing rule.
      - ``cand_data[31:0]``
      - output
      - 32
-     - 1,081.92
-     - 1,371.30
+     - 962.22
+     - 1,394.40
      - Metal3
    * - east
      - ``cand_valid``
      - output
      - 1
-     - 1,109.22
-     - 1,109.22
+     - 1,127.70
+     - 1,127.70
      - Metal3
    * - east
      - ``cand_ready``
      - input
      - 1
-     - 1,115.10
-     - 1,115.10
+     - 1,134.42
+     - 1,134.42
      - Metal3
    * - south
      - ``rst_core_n``
@@ -339,56 +334,56 @@ insertion behind its clock pin.
    * - ``tse_top``
      - ``clk_core``
      - func slow
-     - 0.858
-     - 2.945
-     - 2.087
+     - 1.025
+     - 3.111
+     - 2.086
    * - ``tse_top``
      - ``pclk``
      - func slow
-     - 1.720
-     - 1.965
-     - 0.245
+     - 1.642
+     - 1.949
+     - 0.306
    * - ``tse_top``
      - ``clk_core``
      - func typ
-     - 0.606
-     - 1.987
-     - 1.381
+     - 0.686
+     - 2.060
+     - 1.374
    * - ``tse_top``
      - ``pclk``
      - func typ
-     - 1.120
-     - 1.293
-     - 0.172
+     - 1.071
+     - 1.272
+     - 0.201
    * - ``tse_top``
      - ``clk_core``
      - func fast
-     - 0.459
-     - 1.410
-     - 0.951
+     - 0.496
+     - 1.444
+     - 0.947
    * - ``tse_top``
      - ``pclk``
      - func fast
-     - 0.795
-     - 0.895
-     - 0.101
+     - 0.758
+     - 0.875
+     - 0.117
    * - ``tse_slice``
      - ``clk_core``
      - slow
-     - 1.228
+     - 1.227
      - 1.615
-     - 0.387
+     - 0.388
    * - ``tse_slice``
      - ``clk_core``
      - typ
      - 0.820
      - 1.079
-     - 0.258
+     - 0.259
    * - ``tse_slice``
      - ``clk_core``
      - fast
-     - 0.583
-     - 0.760
+     - 0.582
+     - 0.761
      - 0.178
 
 Port budgets
@@ -451,7 +446,11 @@ Resets
 
 ``rst_core_n`` and ``presetn`` are active low and asserted asynchronously.
 The block synchronizes their release, so the chip may release them at any
-time, in any order and with any overlap. Each must be held low for at least
+time, in any order and with any overlap. After a reset pin rises, the ports
+of its domain take input from the third rising edge of their clock, or the
+fourth if the synchronizer resolves late. Records and closes before then are
+ignored. The APB master must not begin a transfer before then, because such
+a transfer is never answered. Each must be held low for at least
 8 cycles of ``pclk`` (160 ns), and a shorter pulse is not allowed on either
 pin. The derivation is in Clocking and resets, Minimum length.
 
@@ -465,8 +464,8 @@ pin. The derivation is in Clocking and resets, Minimum length.
      - ``u_core_reset_sync`` in ``clk_core``, and a synchronizer in
        ``pclk`` as a synchronous clear
      - The index is emptied and a running search stops without an end beat.
-       The APB registers keep their values, ``CORE_RESET`` reads 1, and a
-       LOAD is needed before the next START.
+       The writable APB registers keep their values, ``CORE_RESET`` reads 1,
+       and a LOAD is needed before the next START.
    * - ``presetn``
      - ``u_apb_reset_sync`` in ``pclk``, and a synchronizer in ``clk_core``
        as a synchronous clear
@@ -524,298 +523,298 @@ for the final closure run.
      - ``scan_in[0]``, west 928.62
      - ``scan_out[0]``, west 929.04
      - clk_core
-     - 458
+     - 460
      - top
    * - 1
-     - ``scan_in[1]``, west 1,027.74
-     - ``scan_out[1]``, west 967.26
+     - ``scan_in[1]``, west 1,027.32
+     - ``scan_out[1]``, west 1,027.74
      - clk_core
-     - 458
+     - 461
      - top
    * - 2
      - ``scan_in[2]``, west 1,127.70
      - ``scan_out[2]``, west 1,128.12
      - clk_core
-     - 458
+     - 461
      - top
    * - 3
      - ``scan_in[3]``, west 1,226.82
-     - ``scan_out[3]``, west 1,227.24
+     - ``scan_out[3]``, west 1,128.54
      - clk_core
-     - 458
+     - 461
      - top
    * - 4
      - ``scan_in[4]``, west 1,327.20
-     - ``scan_out[4]``, west 1,278.90
+     - ``scan_out[4]``, west 1,243.20
      - clk_core
-     - 458
+     - 461
      - top
    * - 5
      - ``scan_in[5]``, west 1,426.32
      - ``scan_out[5]``, west 1,327.62
      - clk_core
-     - 459
+     - 461
      - top
    * - 6
      - ``scan_in[6]``, east 830.34
      - ``scan_out[6]``, east 929.04
      - clk_core
-     - 458
+     - 461
      - top
    * - 7
      - ``scan_in[7]``, east 929.46
-     - ``scan_out[7]``, east 1,028.58
+     - ``scan_out[7]``, east 1,028.16
      - clk_core
-     - 458
+     - 461
      - top
    * - 8
      - ``scan_in[8]``, east 1,029.42
      - ``scan_out[8]``, east 1,128.12
      - clk_core
-     - 459
+     - 461
      - top
    * - 9
      - ``scan_in[9]``, east 1,128.54
      - ``scan_out[9]``, east 1,227.24
      - clk_core
-     - 458
+     - 461
      - top
    * - 10
-     - ``scan_in[10]``, east 1,228.92
-     - ``scan_out[10]``, east 1,228.50
+     - ``scan_in[10]``, east 1,228.50
+     - ``scan_out[10]``, east 1,257.06
      - clk_core
-     - 458
+     - 461
      - top
    * - 11
      - ``scan_in[11]``, east 1,328.04
      - ``scan_out[11]``, east 1,327.62
      - clk_core
-     - 459
+     - 461
      - top
    * - 12
      - ``scan_in[12]``, west 1,028.16
      - ``scan_out[12]``, west 1,028.58
      - pclk
-     - 446
+     - 451
      - top
    * - 13
-     - ``scan_in[13]``, west 1,227.66
-     - ``scan_out[13]``, west 1,029.00
+     - ``scan_in[13]``, west 1,227.24
+     - ``scan_out[13]``, west 1,227.66
      - pclk
-     - 447
+     - 451
      - top
    * - 14
      - ``scan_in[14]``, west 1,426.74
-     - ``scan_out[14]``, west 1,244.88
+     - ``scan_out[14]``, west 1,258.74
      - pclk
-     - 447
+     - 452
      - top
    * - 15
      - ``scan_in[15]``, east 829.92
-     - ``scan_out[15]``, east 937.02
+     - ``scan_out[15]``, east 1,028.58
      - pclk
-     - 447
+     - 451
      - top
    * - 16
      - ``scan_in[16]``, east 1,029.00
      - ``scan_out[16]``, east 1,227.66
      - pclk
-     - 447
+     - 451
      - top
    * - 17
      - ``scan_in[17]``, east 1,228.08
-     - ``scan_out[17]``, east 1,355.76
+     - ``scan_out[17]``, east 1,259.16
      - pclk
-     - 447
+     - 452
      - top
    * - 18
      - ``scan_in[18]``, west 1,422.12
-     - ``scan_out[18]``, west 1,415.40
+     - ``scan_out[18]``, west 1,413.72
      - clk_core
      - 473
      - u_slice0 chain 0
    * - 19
      - ``scan_in[19]``, west 1,425.90
-     - ``scan_out[19]``, west 1,421.28
+     - ``scan_out[19]``, west 1,412.88
      - clk_core
      - 473
      - u_slice0 chain 1
    * - 20
-     - ``scan_in[20]``, west 1,422.54
-     - ``scan_out[20]``, west 1,420.44
+     - ``scan_in[20]``, west 1,414.56
+     - ``scan_out[20]``, west 1,424.64
      - clk_core
      - 474
      - u_slice0 chain 2
    * - 21
-     - ``scan_in[21]``, west 1,419.60
-     - ``scan_out[21]``, west 1,417.08
+     - ``scan_in[21]``, west 1,424.22
+     - ``scan_out[21]``, west 1,423.80
      - clk_core
      - 473
      - u_slice0 chain 3
    * - 22
-     - ``scan_in[22]``, west 1,423.80
-     - ``scan_out[22]``, west 1,425.48
+     - ``scan_in[22]``, west 1,425.06
+     - ``scan_out[22]``, west 1,419.60
      - clk_core
      - 473
      - u_slice0 chain 4
    * - 23
-     - ``scan_in[23]``, west 1,424.22
+     - ``scan_in[23]``, west 1,425.48
      - ``scan_out[23]``, west 1,423.38
      - clk_core
      - 474
      - u_slice0 chain 5
    * - 24
-     - ``scan_in[24]``, west 1,424.64
-     - ``scan_out[24]``, west 1,413.72
+     - ``scan_in[24]``, west 1,422.54
+     - ``scan_out[24]``, west 1,415.82
      - clk_core
      - 473
      - u_slice0 chain 6
    * - 25
-     - ``scan_in[25]``, west 1,425.06
+     - ``scan_in[25]``, west 1,417.50
      - ``scan_out[25]``, west 1,422.96
      - clk_core
      - 474
      - u_slice0 chain 7
    * - 26
-     - ``scan_in[26]``, east 1,420.44
-     - ``scan_out[26]``, east 1,423.38
+     - ``scan_in[26]``, east 1,421.28
+     - ``scan_out[26]``, east 1,423.80
      - clk_core
      - 473
      - u_slice1 chain 0
    * - 27
-     - ``scan_in[27]``, east 1,426.32
-     - ``scan_out[27]``, east 1,426.74
+     - ``scan_in[27]``, east 1,426.74
+     - ``scan_out[27]``, east 1,423.38
      - clk_core
      - 473
      - u_slice1 chain 1
    * - 28
-     - ``scan_in[28]``, east 1,425.90
+     - ``scan_in[28]``, east 1,426.32
      - ``scan_out[28]``, east 1,422.96
      - clk_core
      - 474
      - u_slice1 chain 2
    * - 29
-     - ``scan_in[29]``, east 1,425.48
+     - ``scan_in[29]``, east 1,425.90
      - ``scan_out[29]``, east 1,422.54
      - clk_core
      - 473
      - u_slice1 chain 3
    * - 30
-     - ``scan_in[30]``, east 1,425.06
+     - ``scan_in[30]``, east 1,425.48
      - ``scan_out[30]``, east 1,422.12
      - clk_core
      - 473
      - u_slice1 chain 4
    * - 31
-     - ``scan_in[31]``, east 1,424.64
+     - ``scan_in[31]``, east 1,425.06
      - ``scan_out[31]``, east 1,421.70
      - clk_core
      - 474
      - u_slice1 chain 5
    * - 32
-     - ``scan_in[32]``, east 1,424.22
-     - ``scan_out[32]``, east 1,421.28
+     - ``scan_in[32]``, east 1,424.64
+     - ``scan_out[32]``, east 1,417.08
      - clk_core
      - 473
      - u_slice1 chain 6
    * - 33
-     - ``scan_in[33]``, east 1,423.80
-     - ``scan_out[33]``, east 1,420.86
+     - ``scan_in[33]``, east 1,424.22
+     - ``scan_out[33]``, east 1,417.50
      - clk_core
      - 474
      - u_slice1 chain 7
    * - 34
-     - ``scan_in[34]``, west 836.22
+     - ``scan_in[34]``, west 835.38
      - ``scan_out[34]``, west 832.86
      - clk_core
      - 473
      - u_slice2 chain 0
    * - 35
-     - ``scan_in[35]``, west 830.34
+     - ``scan_in[35]``, west 829.92
      - ``scan_out[35]``, west 833.28
      - clk_core
      - 473
      - u_slice2 chain 1
    * - 36
-     - ``scan_in[36]``, west 830.76
+     - ``scan_in[36]``, west 830.34
      - ``scan_out[36]``, west 833.70
      - clk_core
      - 474
      - u_slice2 chain 2
    * - 37
-     - ``scan_in[37]``, west 831.18
+     - ``scan_in[37]``, west 830.76
      - ``scan_out[37]``, west 834.12
      - clk_core
      - 473
      - u_slice2 chain 3
    * - 38
-     - ``scan_in[38]``, west 831.60
-     - ``scan_out[38]``, west 834.54
+     - ``scan_in[38]``, west 831.18
+     - ``scan_out[38]``, west 835.80
      - clk_core
      - 473
      - u_slice2 chain 4
    * - 39
-     - ``scan_in[39]``, west 829.92
-     - ``scan_out[39]``, west 834.96
+     - ``scan_in[39]``, west 831.60
+     - ``scan_out[39]``, west 836.22
      - clk_core
      - 474
      - u_slice2 chain 5
    * - 40
      - ``scan_in[40]``, west 832.02
-     - ``scan_out[40]``, west 835.38
+     - ``scan_out[40]``, west 836.64
      - clk_core
      - 473
      - u_slice2 chain 6
    * - 41
      - ``scan_in[41]``, west 832.44
-     - ``scan_out[41]``, west 835.80
+     - ``scan_out[41]``, west 837.06
      - clk_core
      - 474
      - u_slice2 chain 7
    * - 42
-     - ``scan_in[42]``, east 839.16
-     - ``scan_out[42]``, east 834.12
+     - ``scan_in[42]``, east 834.12
+     - ``scan_out[42]``, east 835.80
      - clk_core
      - 473
      - u_slice3 chain 0
    * - 43
-     - ``scan_in[43]``, east 840.42
+     - ``scan_in[43]``, east 831.18
      - ``scan_out[43]``, east 832.44
      - clk_core
      - 473
      - u_slice3 chain 1
    * - 44
-     - ``scan_in[44]``, east 837.90
-     - ``scan_out[44]``, east 832.86
+     - ``scan_in[44]``, east 831.60
+     - ``scan_out[44]``, east 838.74
      - clk_core
      - 474
      - u_slice3 chain 2
    * - 45
-     - ``scan_in[45]``, east 830.76
-     - ``scan_out[45]``, east 842.94
+     - ``scan_in[45]``, east 832.86
+     - ``scan_out[45]``, east 834.96
      - clk_core
      - 473
      - u_slice3 chain 3
    * - 46
-     - ``scan_in[46]``, east 833.28
-     - ``scan_out[46]``, east 831.18
+     - ``scan_in[46]``, east 832.02
+     - ``scan_out[46]``, east 830.76
      - clk_core
      - 473
      - u_slice3 chain 4
    * - 47
-     - ``scan_in[47]``, east 840.84
-     - ``scan_out[47]``, east 842.10
+     - ``scan_in[47]``, east 838.32
+     - ``scan_out[47]``, east 833.28
      - clk_core
      - 474
      - u_slice3 chain 5
    * - 48
-     - ``scan_in[48]``, east 831.60
-     - ``scan_out[48]``, east 837.06
+     - ``scan_in[48]``, east 836.64
+     - ``scan_out[48]``, east 841.68
      - clk_core
      - 473
      - u_slice3 chain 6
    * - 49
-     - ``scan_in[49]``, east 832.02
+     - ``scan_in[49]``, east 841.26
      - ``scan_out[49]``, east 833.70
      - clk_core
      - 474
@@ -831,9 +830,8 @@ TopMetal2 rail lands through TopVia2. The block has no TopMetal2 of its own.
 The current of each tap is read from sign-off's static IR run of
 ``build/signoff/tse_top``, in which all ten taps were ideal sources, and
 scaled to 1.25 times the power of the peak-workload search. The block drew
-159.55 mW at 1.2 V in that run, each slice at 25.67 mW, which is 166.2 mA
-on each rail at 1.25 times. The landing
-is sized against 70% of the technology LEF's DC limits, which gives
+159.33 mW at 1.2 V in that run, each slice at 25.66 mW, which is 166.0 mA
+on each rail at 1.25 times. The landing is sized against 70% of the technology LEF's DC limits, which gives
 5.67 mA for a TopVia2 cut and 11.2 mA for each micron of TopMetal2 width.
 A tap has room for 140 TopVia2 cuts. The current split between the taps
 follows the block's own grid, so the chip's rails must be able to feed each
@@ -853,82 +851,83 @@ tap as listed.
      - north
      - 579.36
      - 2,237.96 to 2,251.96
-     - 31.2
+     - 30.7
      - 6
      - 2.8
    * - ``VDD``
      - north
      - 1,738.08
      - 2,237.96 to 2,251.96
-     - 21.4
+     - 20.9
      - 4
-     - 2.0
+     - 1.9
    * - ``VDD``
      - north
      - 2,896.80
      - 2,237.96 to 2,251.96
-     - 26.2
+     - 25.5
      - 5
-     - 2.4
+     - 2.3
    * - ``VDD``
      - south
      - 869.04
      - 31.20 to 45.20
-     - 48.2
+     - 49.2
      - 9
      - 4.4
    * - ``VDD``
      - south
      - 2,607.12
      - 31.20 to 45.20
-     - 39.2
+     - 39.6
      - 7
-     - 3.5
+     - 3.6
    * - ``VSS``
      - north
      - 579.36
      - 2,211.46 to 2,225.46
-     - 37.0
+     - 36.5
      - 7
-     - 3.4
+     - 3.3
    * - ``VSS``
      - north
      - 1,738.08
      - 2,211.46 to 2,225.46
-     - 30.5
+     - 30.0
      - 6
-     - 2.8
+     - 2.7
    * - ``VSS``
      - north
      - 2,896.80
      - 2,211.46 to 2,225.46
-     - 30.3
+     - 29.7
      - 6
-     - 2.8
+     - 2.7
    * - ``VSS``
      - south
      - 869.04
      - 4.70 to 18.70
-     - 37.5
+     - 38.4
      - 7
-     - 3.4
+     - 3.5
    * - ``VSS``
      - south
      - 2,607.12
      - 4.70 to 18.70
-     - 30.9
+     - 31.4
      - 6
-     - 2.8
+     - 2.9
 
 * At 1.25 times the peak-workload power the block's static drop, both
-  levels added, is 0.661% on VDD and 0.615% on VSS against a budget of 2%
-  per rail (``build/handoff/grid/grid_margin.txt`` on the two sign-off runs
-  above). The chip's rail drop comes on top of it.
+  levels added, is 0.694% on VDD and 0.728% on VSS against a budget of 2%
+  per rail (``build/handoff/1.2/grid/grid_margin.txt`` on the two sign-off
+  runs above). The chip's rail drop comes on top of it.
 * Electromigration stays under the block's aim of 70% of the LEF limit
-  everywhere. The worst segments are TopMetal1 at 50.08%, the Metal1
-  rails at 49.35% and Metal5 under the supply bars at 47.85%, and the
-  TopVia1 arrays next to the taps carry at most 15.79% a cut.
-* ``build/handoff/grid/tse_top_VDD_drop.png`` and ``tse_top_VSS_drop.png``
+  everywhere. The worst segments are the Metal1 rails at 65.58% (VSS) and
+  57.05% (VDD), TopMetal1 at 51.10% and Metal5 under the supply bars at
+  48.94%, and the TopVia1 arrays next to the taps carry at most 15.54% a
+  cut.
+* ``build/handoff/1.2/grid/tse_top_VDD_drop.png`` and ``tse_top_VSS_drop.png``
   map the top's own drop.
 
 Keep-outs
@@ -946,9 +945,8 @@ Keep-outs
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/1.1`` (or, with
-``HANDOFF_RELEASE=1.0``, ``build/handoff/1.0``) from the databases that
-sign-off read, and writes ``MANIFEST.json`` with each file's SHA-256,
+``make handoff`` builds every view into ``build/handoff/1.2`` from the
+databases that sign-off read, and writes ``MANIFEST.json`` with each file's SHA-256,
 the repository's commit and the sign-off run each level comes from.
 
 .. list-table::
@@ -1007,7 +1005,7 @@ given without editing the file.
    * - ``HANDOFF_TOP_ODB``, ``HANDOFF_TOP_GDS``
      - ``build/top/results/ihp-sg13g2/tse_top/eco2/6_final.odb`` and its GDS
    * - ``HANDOFF_SLICE_ODB``, ``HANDOFF_SLICE_GDS``
-     - ``build/slice/results/ihp-sg13g2/tse_slice/eco2/6_final.odb`` and its
+     - ``build/slice/results/ihp-sg13g2/tse_slice/eco3/6_final.odb`` and its
        GDS
    * - ``HANDOFF_SLICE_VIEWS``
      - ``build/slice/abstract``
@@ -1039,62 +1037,40 @@ The target stops on any of the following.
 Open items
 ----------
 
-* The top's clock tree misses its skew and reach aims (0.473 ns of
-  ``clk_core`` skew over the top's flops at the slow corner, and 16
-  ``clk_core`` and 511 ``pclk`` flops over 150 um from their driver) after
-  three attempts (runs/12, runs/13). The views above carry the tree as
-  built, so the insertion figures in Clocks hold for it.
+* The top's clock tree meets its skew aim (0.323 ns of ``clk_core`` skew
+  over the top's flops at the slow corner, against 0.35 ns) and misses its
+  reach aim, with 14 ``clk_core`` and 504 ``pclk`` flops over 150 um from
+  their driver (runs/12, runs/13, runs/17). The views above carry the tree
+  as built, so the insertion figures in Clocks hold for it.
 * The top's DRC runs the kit's main rules only, as sign-off does at a release
   of over 10,000 cells.
 
 Known limits
 ------------
 
-* A search of at most 530 cycles holds for searches with up to about 448
-  candidates (7 in each superblock). The candidate stream carries one beat a
-  cycle, so a search in which most blocks are candidates takes about as many
-  cycles as it has candidates.
+* A search of ``[0, 1023]`` with ``cand_ready`` high takes at most 532
+  cycles (``RESULT.CYCLES``) with at most four candidates in each
+  superblock, or 534 with closes during the search. The candidate stream
+  carries one beat a cycle, so each superblock with more than seven
+  candidates adds its excess: at most 544 + the sum of ``max(0, c - 7)``
+  over the superblocks, 1,120 when every block is a candidate.
 * The record stream has no back-pressure. A close that finds two earlier
   closes still waiting for their summaries is dropped, sets ``OVERFLOW`` and
   empties the index.
 * The SRAMs are not cleared by a reset. Blocks closed before the last core
   reset are never searched, and ``CAPTURE.OLDEST`` gives the first block held.
-* ``CAPTURE`` may lag the core by up to about 500 ns.
+* With ``pclk`` at 50 MHz, ``CAPTURE`` shows a close within 500 ns of the
+  cycle of its ``bc_valid``.
 * After a LOAD the configuration cannot be written again until a search has
   ended or a reset has come.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 adds ``RESULT`` at 0x01C, which reads 0 in release 1.0, and
-changes nothing at the ports. Pins, pin order, the outline, the macros and
-the supply grid are those of release 1.0, and the port budgets above hold,
-since the ECO's sign-off times the same constraints and passes them. The
-views below come from ``make handoff`` on the ECO database that was
-signed off at commit b98c4e0 (release note), whose sign-off did not pass,
-so they are for review only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - release 1.0
-     - release 1.1
-   * - ``clk_core`` insertion, func slow, min and max
-     - 0.858 and 2.945 ns
-     - 0.862 and 3.087 ns
-   * - ``clk_core`` insertion, func typ, min and max
-     - 0.606 and 1.987 ns
-     - 0.608 and 2.093 ns
-   * - ``pclk`` insertion, func slow, min and max
-     - 1.720 and 1.965 ns
-     - 1.721 and 1.965 ns
-   * - supply current per rail at 1.25 times the peak-search power
-     - 166.18 mA
-     - 166.75 mA (VDD), 166.78 mA (VSS)
-   * - pins and supply taps
-     - as tabled above
-     - unchanged
-
-The later ``clk_core`` arrivals come from the ECO's new leaf buffers,
-which hang from the nets above released leaves (release note).
+Release 1.1 added ``RESULT`` at 0x01C by an ECO on the routed 1.0 top and
+changed nothing at the ports. Release 1.2 holds ``RESULT`` in its sources
+and is a new layout run with the same pins, outline, macros, grid and port
+budgets. The 1.1 views come from ``make handoff`` at commit a31eaac, on the
+ECO database that ``make signoff`` rebuilds there, whose sign-off passed,
+and the 1.0 views from ``make handoff HANDOFF_RELEASE=1.0`` at the same
+commit (release note).

@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 mends three faults of release 1.1 and is built as a new run of
-the top from its sources, with the slice unchanged.
+both levels from their sources, with the slice's RTL unchanged.
 
 - ``SEQ_ERR`` could reach ``CAPTURE`` beside the index from before the
   restart that it reports, or with ``VALID`` at 0 just after one, because
@@ -23,20 +23,32 @@ the top from its sources, with the slice unchanged.
   clocking notes require 5 ns to the reset synchronizer of each domain.
   The constraints now give that bound, and the integration notes and the
   hand-off constraints state it.
+- The slice's ECO round gave each scan output a port buffer that also drove
+  the chain's last flop's functional loads, on 8 of its 30 outputs. Inside
+  the slice those paths then followed the top's load on the pin, far above
+  the slice's 10 fF port load, and the flat run of the first 1.2 layout
+  missed setup by 0.318 ns. The loads now move to a logic buffer of their
+  own, and a third ECO round closes the slice (runs/17).
 
 ``RESULT`` (release 1.1) is now part of the sources, so ``make signoff``
 builds it with the rest of the top, and no ECO stage follows. The release
 1.1 ECO scripts and patch stay in ``eco/`` and run at commit 1986cee.
-Pins, pin order, port budgets, outline, macros and supply grid are those of
-release 1.1. The function, search time and register map are unchanged
-apart from the three mends.
+Port budgets, outline, macros, supply grid and the edge, layers and group
+of every pin are those of release 1.1, while the pins' positions along
+their edges come from the new run, so the 1.2 LEF replaces the earlier
+ones. The function, search time and register map are unchanged apart from
+the three mends.
 
-Release 1.2 is not signed off yet. One ``make signoff`` in a fresh clone
-at commit 15f0e91, with ``build/`` an empty link under /var/cache, gave
-SIGNOFF PASS at ``tse_slice`` (30 checks) and ``tse_top`` (31 checks,
-``record`` 22 of 22) and stopped at the own flat-timing check, which reads
--0.318 ns of setup inside ``u_slice0`` where each level alone meets it
-(runs/16, Flat timing). The item stands in ``signoff/pending``.
+Release 1.2 is the layout that ``make signoff`` rebuilds at commit 121cb9e.
+One ``make signoff`` in a fresh clone at that commit, with ``build/`` an
+empty link under /var/cache, ran for 169 min and gave SIGNOFF PASS at
+``tse_slice`` (30 checks) and ``tse_top`` (31 checks, ``record`` 22 of 22),
+and every own check passed, flat timing among them (runs/17). In the same
+clone ``signoff run --release`` gave SIGNOFF PASS on the top (31 checks,
+``record`` 22 of 22, 24 min) and the slice (30 checks, 14 min), and
+``make handoff`` built the 1.2 views (72 files, 15 of 15 inputs as sign-off read them, both
+sign-offs PASS, GDS readback, grid margin, pins and chains pass, manifest
+PASS, in 5 min).
 
 .. list-table::
    :header-rows: 1
@@ -46,31 +58,34 @@ SIGNOFF PASS at ``tse_slice`` (30 checks) and ``tse_top`` (31 checks,
      - release 1.2
    * - setup slack, ``func``, slow, top alone
      - +0.034 ns
-     - +0.148 ns
+     - +0.203 ns
    * - hold slack, ``func``, fast, top alone
      - +0.035 ns
-     - +0.027 ns
+     - +0.037 ns
+   * - slice setup and hold slack
+     - +0.151 and +0.056 ns
+     - +0.303 and +0.056 ns
    * - flat setup slack, ``clk_core``, slow
      - +0.034 ns
-     - -0.318 ns
+     - +0.218 ns
    * - power at the peak-workload search
      - 160.12 mW
-     - 159.37 mW
+     - 159.33 mW
    * - IR drop, VDD
      - 5.28 mV (0.44 %)
-     - 5.82 mV (0.485 %)
+     - 5.85 mV (0.487 %)
    * - grid margin at 1.25 x, worst electromigration
      - 0.660 % VDD, 51.14 %
-     - 0.716 % VDD, 61.02 % (top VDD Metal1)
+     - 0.694 % VDD and 0.728 % VSS, 65.58 % (top VSS Metal1)
    * - cell area, wire length
      - 992,061 um2, 5,460,097 um
-     - 976,078 um2, 5,369,445 um
+     - 975,792 um2, 5,356,539 um
    * - ``clk_core`` skew over the top's registers, slow
      - 0.674 ns
-     - 0.440 ns
+     - 0.323 ns
    * - reset pins to the reset synchronizers
      - 7.5 ns bound
-     - 5 ns bound, met with 3.78 ns to spare
+     - 5 ns bound, met with 3.85 ns to spare
 
 Release 1.1
 -----------

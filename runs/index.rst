@@ -610,3 +610,23 @@ where the run stopped before global or detailed routing.
      - 0 at every level
      - top 976,078 um2
      - 16-release-1.2.rst
+   * - slice ECO trials from the 15f0e91 routed slice: loads on the flop's net, a logic buffer at the port, at the loads' centroid, and a third round
+     - tse_slice
+     - ``signoff run --only slack`` on each; ``make flat-timing`` with the 15f0e91 top
+     - +0.102, -0.256, -0.084, +0.303 ns slice (sign-off); flat +0.148 ns
+     - -
+     - +0.0005 ns slice (flat -0.002 ns), then +0.056 ns (flat +0.019 ns)
+     - 0
+     - -
+     - -
+     - 17-port-buffers.rst
+   * - make signoff, release 1.2 one-piece run (commit 121cb9e, fresh clone), 169 min
+     - all
+     - SIGNOFF PASS at ``tse_slice`` (30 checks) and ``tse_top`` (31, record 22 of 22); every own check passes, flat timing among them
+     - +0.303 ns slice; top +0.203 ns (sign-off); flat +0.218 ns
+     - 0
+     - +0.056 ns slice; top +0.037 ns (sign-off); flat +0.014 ns
+     - 0
+     - 0 at every level
+     - top 975,792 um2
+     - 17-port-buffers.rst

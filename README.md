@@ -22,27 +22,26 @@ that it reports, a core reset could tear the `CAPTURE` copy, and the reset
 pins were bounded by 7.5 ns where the clocking notes require 5 ns to each
 reset synchronizer. `RESULT` (release 1.1) is now part of the sources, so
 the top is built as a new run from them and no ECO stage follows. The
-slice is unchanged. The release 1.1 ECO scripts, patch and sign-off
-configuration stay in `eco/`, outside the build and CI, and run at commit
-1986cee.
+slice's RTL is unchanged, and its ECO rounds now keep a chain's functional
+loads off the scan output's port buffer, which broke flat timing on the
+first layout (runs/17). The pins keep their edges, layers and groups, and
+their positions along the edges come from the new run. The release 1.1 ECO
+scripts, patch and sign-off configuration stay in `eco/`, outside the build
+and CI, and run at commit 1986cee.
 
-Release 1.2 is not signed off. One `make signoff` in a fresh clone at
-commit 15f0e91, with `build/` an empty link under /var/cache, gave SIGNOFF
-PASS at `tse_slice` (30 checks) and at `tse_top` (31 checks, `record` 22 of
-22), and stopped in the own checks at flat timing: setup -0.318 ns on
-`clk_core` inside `u_slice0`, where each level alone meets it (slice
-+0.151 ns, top +0.148 ns). The slice's `scan_out[4]` port buffer also
-drives its flop's functional loads, and the top's first repeater on that
-port's net lies 980 um away, far above the 10 fF that the slice's sign-off
-allows (runs/16, Flat timing). Every other own check that ran passes. The
-miss stands in `signoff/pending`. Figures below come from that run unless
-the row says otherwise.
+Release 1.2 is signed off. One `make signoff` in a fresh clone at commit
+121cb9e, with `build/` an empty link under /var/cache, ran for 169 min and
+gave SIGNOFF PASS at `tse_slice` (30 checks) and at `tse_top` (31 checks,
+`record` 22 of 22), and every own check passed, flat timing among them.
+`signoff run --release` passed at both levels in the same clone, and `make
+handoff` built the 1.2 views there. `signoff/pending` is empty. Figures
+below come from that run (runs/17) unless the row says otherwise.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| SEQ_ERR in `CAPTURE` | shown only with the restart that it reports (interface specification, The index) | bench case `capture_order`: every back-to-back read is an index state, in order; the same case on the release 1.1 sources gives 209 stray reads | top sign-off `bench` (run `test=closes,capture_order`) in the one-piece run; runs/16 | met |
-| `CAPTURE` through a core reset | the old word whole or 0, never torn | `make crossing` 6 of 6: no qualified-data source changes while its transfer is in flight (the 1.1 sources: 34 status-word changes in `core_reset`, 23 taken by `pclk`) | `make crossing` in `make signoff-own`; runs/16 | met |
-| reset pins to the reset synchronizers | 5 ns (Clocking and resets, Crossings) | arrival 0.60 to 0.84 ns, slack 3.78 ns at worst, over the six synchronizer pins at the slow corner with sign-off's extraction; the rest of each reset tree keeps one `clk_core` period | `runs/16-reset-bound.tcl` on the one-piece run's top (`runs/16-reset-bound.txt`); top sign-off `exceptions`, `constrained` and `slack` | met |
+| SEQ_ERR in `CAPTURE` | shown only with the restart that it reports (interface specification, The index) | bench case `capture_order`: every back-to-back read is an index state, in order; the same case on the release 1.1 sources gives 209 stray reads | top sign-off `bench` (run `test=closes,capture_order`) in the one-piece run (runs/17); before and after in runs/16 | met |
+| `CAPTURE` through a core reset | the old word whole or 0, never torn | `make crossing` 6 of 6: no qualified-data source changes while its transfer is in flight (the 1.1 sources: 34 status-word changes in `core_reset`, 23 taken by `pclk`) | `make crossing` in `make signoff-own` (runs/17); before and after in runs/16 | met |
+| reset pins to the reset synchronizers | 5 ns (Clocking and resets, Crossings) | arrival 0.59 to 0.76 ns, slack 3.85 ns at worst, over the six synchronizer pins at the slow corner with sign-off's extraction; the rest of each reset tree keeps one `clk_core` period | `runs/16-reset-bound.tcl` on the one-piece run's top (`runs/17-reset-bound.txt`); top sign-off `exceptions`, `constrained` and `slack` | met |
 | search of [0,1023], at most four candidates in each superblock | `RESULT.CYCLES` at most 532, or 534 with closes during the search (interface specification, Candidate stream) | worst 532 over 101 placements without closes and 534 over 4,967 searches with closes; 526 in `test=workload` (about one block in four a candidate) | `runs/18-figures/run.sh` (runs/18); top sign-off `bench` | met |
 | the same search, any placement | at most 544 + the sum of `max(0, c - 7)` over the superblocks | held in 203 searches, 9 cycles to spare at least (673 for blocks 0 to 255, 1,105 for every block) | `runs/18-figures/run.sh` (runs/18) | met |
 | the same search with a link over a full chain | as without a link | 524 cycles in `test=workload` | top sign-off `bench` | met |
@@ -54,22 +53,22 @@ the row says otherwise.
 | mutants, top level | 26 of 30, 14 of 20 in control | 86.7 % and 90 % (26 of 30, 18 of 20) | top sign-off | met, survivors in its report |
 | mutants, slice level | 26 of 30, 14 of 20 in control | 93.3 % and 85 % (28 of 30, 17 of 20) | slice sign-off | met |
 | four-state reset simulation | no unknown control output after reset | pass | `make fourstate` in `make signoff-own` | met |
-| slice sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.151 ns slow, hold +0.056 ns fast, DRC with the extra rules, LVS, power 25.67 mW over the peak-workload search | `signoff run signoff/tse_slice.toml -j 4` in `make signoff` | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +0.148 ns slow, hold +0.027 ns fast, DRC (the kit's main rules), LVS 11 of 11, antenna, clocks 16 of 16, crossings 11 of 11, electrical 19 of 19, levels, record 22 of 22 | `signoff run signoff/tse_top.toml -D variant=eco2 -j 12` in `make signoff` | met |
-| top power and IR at the peak-workload search | reported, IR within 2 % | 159.37 mW with each slice at 25.67 mW; IR 5.82 mV (0.485 %) | the same run | met |
-| static IR drop at 1.25 x the peak-search power, both levels added | 2 % per rail | 0.716 % VDD, 0.672 % VSS (slice 1.06 and top 5.82 mV on VDD at 1 x) | `make grid-margin` in `make signoff-own` | met |
-| electromigration at 1.25 x the peak-search power | under 70 % of the LEF DC limit | top worst: Metal1 VDD 61.02 %, VSS 52.56 %, TopMetal1 51.06 %, Metal5 48.94 %; slice worst 18.53 % | the same step | met |
+| slice sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.303 ns slow, hold +0.056 ns fast, DRC with the extra rules, LVS, power 25.66 mW over the peak-workload search | `signoff run signoff/tse_slice.toml -j 4` in `make signoff` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +0.203 ns slow, hold +0.037 ns fast, DRC (the kit's main rules), LVS 11 of 11, antenna, clocks 16 of 16, crossings 11 of 11, electrical 19 of 19, levels, record 22 of 22 | `signoff run signoff/tse_top.toml -D variant=eco2 -j 12` in `make signoff` | met |
+| top power and IR at the peak-workload search | reported, IR within 2 % | 159.33 mW with each slice at 25.66 mW; IR 5.85 mV (0.487 %) | the same run | met |
+| static IR drop at 1.25 x the peak-search power, both levels added | 2 % per rail | 0.694 % VDD, 0.728 % VSS (slice 1.06 and top 5.60 mV on VDD at 1 x) | `make grid-margin` in `make signoff-own` | met |
+| electromigration at 1.25 x the peak-search power | under 70 % of the LEF DC limit | top worst: Metal1 VSS 65.58 %, VDD 57.05 %, TopMetal1 51.10 %, Metal5 48.94 %; slice worst 18.34 % | the same step | met |
 | die area goals | slice at most 1,315,500 um2, top at most 7,844,600 um2 | 1,315,469 and 7,844,511 um2 | both sign-off runs | met |
 | planned size | stated from the first synthesis | about 13,000 cells a slice and 33,300 for the top's own logic at ten terms (doc/plan.rst, Size); 72,312 cells over all levels | top sign-off, `all_levels_cells` | stated |
-| flat timing across the hierarchy | no negative slack | setup -0.318 ns `clk_core` (inside `u_slice0`, read_pointers_q[14] to `u_bm_lo`'s `A_MEN`), +0.980 ns `pclk` slow; the fast corner did not run after the slow one failed | `make flat-timing` in `make signoff-own` | **missed**, in signoff/pending |
-| scan chains balanced, top | within 10 % | own chains 451 to 461 flops (2.2 %), slice chains 473 to 474 | `make scan-chains-top` in `make signoff-own` | met |
+| flat timing across the hierarchy | no negative slack | setup +0.218 ns `clk_core` and +0.203 ns `pclk` slow, hold +0.014 ns `clk_core` and +0.086 ns `pclk` fast (top alone +0.218 and +0.037 ns, slice alone +0.303 and +0.056 ns; the 1.2 layout at 15f0e91: -0.318 ns setup inside `u_slice0`) | `make flat-timing` in `make signoff-own` (`runs/17-flat-timing.txt`) | met |
+| scan chains balanced, top | within 10 % | own chains 451 to 461 flops (2.2 %), slice chains 473 to 474, all 50 chains 451 to 474 (4.9 %) | `make scan-chains-top` in `make signoff-own` | met |
 | scan shift simulation | every chain returns its pattern | slice 8 of 8, whole chip 50 of 50, two seeds each | `make scan-shift-slice scan-shift-top` in `make signoff-own` | met |
 | top floorplan and pin plan | scan ports on the west and east edges, `clk_core` alone with 8 um clear | all items pass | `make top-check-floorplan` in `make signoff-own` | met |
 | channels between slices | at most 40 um | 39.84 um | `make top-check-floorplan` | met |
-| clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver (aims) | `clk_core` skew 0.440 ns over 5,531 top flops, `pclk` 0.437 ns; 5 `clk_core` and 498 `pclk` flops over 150 um (1.1: 0.674 ns; 1.0: 0.473 ns) | `make clock-tree` in `make signoff-own` | **missed** (aims; the check reports) |
-| release bar, both levels | `signoff run --release` passes | top SIGNOFF PASS, 31 checks, `record` 22 of 22, DRC with the main rules (a release of over 10,000 cells leaves the extra ones out); slice SIGNOFF PASS, 30 checks, `record` 21 of 21 | `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 6 --out build/release/tse_top` and `signoff run signoff/tse_slice.toml --release -j 3 --out build/release/tse_slice` in the one-piece run's clone after it | met |
-| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | 164 min: slice SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks; four-state, crossing, floorplan, scan chains and shift, clock tree and grid margin pass; stopped at flat timing (above). The first run (commit 1bde3bf) stopped at the top's sign-off on mutants, a recovery miss of the first form of the reset bound and the moved exception figures | fresh clone at commit 15f0e91, `build/` an empty link under /var/cache; runs/16 | **open**: flat timing |
-| hand-off 1.2 | `make handoff` builds the views | 72 files, 15 of 15 inputs as sign-off read them, both sign-offs PASS, GDS readback, grid margin, pins and chains pass, manifest PASS, in 3 min 16 s | `make handoff` in the same clone | built; the release is not signed off while flat timing is open |
+| clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver (aims) | `clk_core` skew 0.323 ns over 5,531 top flops, `pclk` 0.297 ns; 14 `clk_core` and 504 `pclk` flops over 150 um (1.1: 0.674 ns; 1.0: 0.473 ns) | `make clock-tree` in `make signoff-own` | skew met; reach **missed** (aim; the check reports) |
+| release bar, both levels | `signoff run --release` passes | top SIGNOFF PASS, 31 checks, `record` 22 of 22, DRC with the main rules (a release of over 10,000 cells leaves the extra ones out), in 24 min; slice SIGNOFF PASS, 30 checks, `record` 21 of 21, in 14 min | `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 6 --out build/release/tse_top` and `signoff run signoff/tse_slice.toml --release -j 3 --out build/release/tse_slice` in the one-piece run's clone after it | met |
+| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | 169 min: slice SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks; four-state, crossing, both floorplans, scan chains and shift, clock tree, flat timing and grid margin pass | fresh clone at commit 121cb9e, `build/` an empty link under /var/cache; runs/17 | met |
+| hand-off 1.2 | `make handoff` builds the views | 72 files, 15 of 15 inputs as sign-off read them, both sign-offs PASS, GDS readback, grid margin, pins and chains pass, manifest PASS, in 5 min 7 s | `make handoff` in the same clone | built |
 | CI | passes, near 20 minutes | 8 of 8 steps in 11 min 37 s at commit 15f0e91 (fresh clone, empty HOME), the crossing check among them | `.ci/run` | met |
 
 ## Earlier releases
@@ -115,7 +114,7 @@ Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make crossing` | the bench cases on the RTL with a monitor that holds every qualified-data source still while its transfer is in flight |
 | `make slice-place`, `make slice-abstract` | the slice to placement, and its LEF and Liberty views |
-| `make slice-finish`, `make slice-eco`, `make slice-eco2` | the slice to GDS, then two ECO rounds on the routed database, the second on sign-off's extraction of the first |
+| `make slice-finish`, `make slice-eco`, `make slice-eco2`, `make slice-eco3` | the slice to GDS, then three ECO rounds on the routed database, each later one on sign-off's extraction of the round before |
 | `make top-place`, `make top-finish`, `make top-eco`, `make top-eco2` | the top on the slice views, to placement or to GDS, then two ECO rounds, each on sign-off's extraction of the database before it (`make top-eco3` adds a third; the release needed two) |
 | `make scan-chains-slice`, `scan-chains-top`, `scan-shift-slice`, `scan-shift-top` | chain trace and balance, and the shift simulation |
 | `make clock-tree`, `make flat-timing`, `make grid-margin` | skew and insertion, flat timing, IR at 1.25 x and electromigration |
@@ -151,37 +150,42 @@ Release 1.2:
 - The bench checks that `RESULT` changes with `BUSY` only to within the
   three `pclk` cycles of an APB read, since the interface gives no latency
   for `BUSY` to test against exactly.
-- Flat timing misses by 0.318 ns inside `u_slice0` (signoff/pending). The
-  top loads every slice output with 0.01 to 0.41 pF where the slice's
-  sign-off assumes 10 fF (`runs/16-slice-port-loads.txt`), and
-  `scan_out[4]`'s driver inside the slice also feeds the walker's
-  single-cycle step. A 10 fF `max_capacitance` on the slice views'
-  outputs, tried as a third ECO round after the run, made the top's repair
-  add 2,728 buffers and left scan outputs 2.33 ns short; one buffer beside
-  each slice output pin is not yet tried (runs/16, Flat timing). The
-  fast-corner flat run did not start, so flat hold is unchecked on this
-  layout.
+- The top still loads every slice output with far more than the 10 fF of
+  the slice's sign-off (0.01 to 0.41 pF on the first 1.2 layout,
+  `runs/16-slice-port-loads.txt`). Every slice output's driver now feeds
+  the port alone, so the top times that load through the slice's views,
+  and only the flat run checks that no path inside the slice depends on
+  it. Flat hold at the fast corner has 14 ps to spare, at the top's
+  `rec_tdata` inputs (37 ps with the top alone).
 - The exception figures in runs/signoff.csv were recorded on the first
-  release 1.2 run's routed base, before its ECO rounds (runs/16).
+  release 1.2 run's routed base, before its ECO rounds (runs/16), and the
+  slice's slack figures on a trial database that the one-piece run rebuilt
+  to the byte (runs/17).
+- Release 1.2's pins keep their edges, layers and groups, but their
+  positions along the edges come from its own layout run and differ from
+  release 1.1's, so the chip must take the 1.2 LEF.
 
 Carried from release 1.0:
 
-- The clock tree misses its aims after three attempts. On release 1.2's top `clk_core` has
-  0.440 ns of skew over its 5,531 top flops at the slow corner, and 498
-  `pclk` and 5 `clk_core` flops lie over 150 um from their driver.
-  In release 1.0 the figures were 0.473 ns, 511 and 16. The
-  far registers hang from gates with few registers spread along the spine (the APB
-  table's 32 words, the term registers, the ten mask gates). A placement
+- The clock tree misses its reach aim after three attempts. On release
+  1.2's top `clk_core` has 0.323 ns of skew over its 5,531 top flops at the
+  slow corner, within the 0.35 ns aim, and 504 `pclk` and 14 `clk_core`
+  flops lie over 150 um from their driver. In release 1.0 the figures were
+  0.473 ns, 511 and 16. The far registers hang from gates with few
+  registers spread along the spine (the APB table's 32 words, the term
+  registers, the ten mask gates). A placement
   region per word stopped global placement (RSZ-2008), drawing each word to
   0.1 of its spread left global routing in overflow (runs/12), and a clone
   of each gate for every 150 um of the spine met the reach aim at the tree
   stage (1 and 9 registers over 150 um) but nearly doubled the clock nets,
   so routing dropped 12 clock rules and its repair stalled (build/top10,
-  runs/13). The skew comes from the tool's tree over the port's own
-  registers: its H pattern on the 3,400 by 570 um spine ends in 425 by 71 um
-  leaf regions whose leaf buffers lie up to 950 um from their branch; no
-  trial (port regions, delay balancing, cluster sizes) brought `clk_core`
-  under 0.5 ns at the tree stage. The options stay at 0 in
+  runs/13). In releases 1.0 and 1.1 the skew came from the tool's tree
+  over the port's own registers: its H pattern on the 3,400 by 570 um
+  spine ends in 425 by 71 um leaf regions whose leaf buffers lie up to
+  950 um from their branch; no trial (port regions, delay balancing,
+  cluster sizes) brought `clk_core` under 0.5 ns at the tree stage, and
+  why the 1.2 run's final tree comes out at 0.323 ns was not examined. The
+  options stay at 0 in
   `flow/top/config.mk`. Sign-off's timing and its clock-slew check include
   the tree as built, and both pass.
 - The grid-margin check's reading of a cell's supply pin changed in commit
