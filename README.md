@@ -69,7 +69,7 @@ below come from that run (runs/17) unless the row says otherwise.
 | release bar, both levels | `signoff run --release` passes | top SIGNOFF PASS, 31 checks, `record` 22 of 22, DRC with the main rules (a release of over 10,000 cells leaves the extra ones out), in 24 min; slice SIGNOFF PASS, 30 checks, `record` 21 of 21, in 14 min | `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 6 --out build/release/tse_top` and `signoff run signoff/tse_slice.toml --release -j 3 --out build/release/tse_slice` in the one-piece run's clone after it | met |
 | one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | 169 min: slice SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks; four-state, crossing, both floorplans, scan chains and shift, clock tree, flat timing and grid margin pass | fresh clone at commit 121cb9e, `build/` an empty link under /var/cache; runs/17 | met |
 | hand-off 1.2 | `make handoff` builds the views | 72 files, 15 of 15 inputs as sign-off read them, both sign-offs PASS, GDS readback, grid margin, pins and chains pass, manifest PASS, in 5 min 7 s | `make handoff` in the same clone | built |
-| CI | passes, near 20 minutes | 8 of 8 steps in 11 min 37 s at commit 15f0e91 (fresh clone, empty HOME), the crossing check among them | `.ci/run` | met |
+| CI | passes, near 20 minutes | 8 of 8 steps in 11 min 36 s at commit 83362f9 (fresh clone, empty HOME), the crossing check among them | `.ci/run` | met |
 
 ## Earlier releases
 
