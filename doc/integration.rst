@@ -490,7 +490,7 @@ Scan
 The block has full scan. In this database there are 50 chains: twelve for
 the top's ``clk_core`` flops, six for its ``pclk`` flops, and eight for each
 slice, which run straight from the top's ports through the slice. The top's
-own chains hold 446 to 459 flops and the slices' chains 473 to 474. Chain
+own chains hold 451 to 461 flops and the slices' chains 473 to 474. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` without inversion, and no
 chain crosses a clock domain.
 
@@ -506,9 +506,8 @@ chain crosses a clock domain.
 * Every clock gate is open while ``scan_en`` is high. ``scan_en`` and
   ``test_mode`` are both 0 in functional use.
 
-The chain table comes from ``scripts/scan_chains.py`` on the hand-off's
-databases, with positions from the pin table. It changes with the pin plan
-for the final closure run.
+The chain table comes from ``scripts/scan_chains.py`` on the release 1.2
+hand-off's databases, with positions from its pin table.
 
 .. list-table::
    :header-rows: 1

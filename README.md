@@ -140,16 +140,20 @@ Release 1.2:
   still waiting in 13 of its 36 trials, since that window is a few cycles
   wide. The mutant of the overflow term is caught by them.
 - The crossing check's windows end where the RTL's internal signals show
-  the transfer taken or dropped, which is our reading where the
-  specification gives no timing.
+  the transfer taken or dropped, which is the project's reading where
+  the specification gives no timing.
 - The `pclk` registers that the core copies keep their `presetn` reset, as
   the register map requires. That a copy disturbed by `presetn` is never
   used rests on the cycle counts in Clocking and resets, Crossings, and on
   the crossing check, which saw 24 such windows in `apb_reset` and
   `both_resets` with no LOAD reported and no candidate given.
-- The bench checks that `RESULT` changes with `BUSY` only to within the
-  three `pclk` cycles of an APB read, since the interface gives no latency
-  for `BUSY` to test against exactly.
+- The sign-off bench reads `RESULT` once `BUSY` has cleared, so it does
+  not hold the edge on which `BUSY`, `LOCKED` and `RESULT` change (the
+  fourth `pclk` rising edge after the edge that takes the end beat,
+  interface specification, Registers). That edge was measured only by the
+  figures bench of runs/18, outside sign-off and CI: the fourth edge in all
+  72 trials, and the fifth, for a late synchronizer, not at all, since RTL
+  simulation does not resolve one late.
 - The top still loads every slice output with far more than the 10 fF of
   the slice's sign-off (0.01 to 0.41 pF on the first 1.2 layout,
   `runs/16-slice-port-loads.txt`). Every slice output's driver now feeds
