@@ -62,7 +62,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=basic",
+      "+test=basic,end_report",
       "+test=wrap",
       "+test=links",
       "+test=closes,capture_order",

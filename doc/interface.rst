@@ -518,7 +518,8 @@ end was reported to pclk, and changes on the same ``pclk`` edge on which
 
 The edge that takes the synchronized START is the fourth ``clk_core`` rising
 edge after the ``pclk`` rising edge that samples the setup phase of the
-accepted START write (three synchronizer stages and an edge detect). A search
+accepted START write (three synchronizer stages and an edge detect), or the
+fifth if the synchronizer resolves late. A search
 whose stream is held back by ``cand_ready`` can run past 65,535 cycles, and
 ``CYCLES`` then reads 65,535.
 
@@ -539,7 +540,8 @@ is taken, and no reset clears that copy.
      - takes the search's word if ``rst_core_n`` falls on or after the
        second ``pclk`` rising edge that follows the ``clk_core`` edge that
        took the end beat; falling earlier, it cancels the report, ``BUSY``
-       is cleared by the reset and ``RESULT`` is unchanged
+       is cleared by the reset and ``RESULT`` is unchanged. A synchronizer
+       that resolves late moves that edge to the first or the third.
    * - both resets
      - returns to 0
 
@@ -551,7 +553,9 @@ Commands and refusals
 
 APB transfers take no wait states: ``apb_ready`` is high in the access phase
 of every transfer and low otherwise. A refused write sets ``apb_slverr`` in its
-access phase and changes nothing. Reads are never refused.
+access phase and changes nothing. Reads are never refused. A read returns the
+register as it stood before the ``pclk`` rising edge that samples its setup
+phase.
 
 .. list-table::
    :header-rows: 1

@@ -33,6 +33,7 @@ module tse_top_tb;
   localparam logic [7:0] OP_RESULT     = 8'h13;
   localparam logic [7:0] OP_STATE      = 8'h14;   // a CAPTURE word that OP_WATCH may read
   localparam logic [7:0] OP_WATCH      = 8'h15;
+  localparam logic [7:0] OP_EDGE_SIDES = 8'h16;   // fails unless the end report reads reached both sides
   localparam logic [7:0] OP_CYCLE      = 8'h20;
   localparam logic [7:0] OP_JUNK       = 8'h21;
   localparam logic [7:0] OP_CORE_FIRST = 8'h22;   // a cycle held over the release of rst_core_n
@@ -246,6 +247,7 @@ module tse_top_tb;
     end
     result_start_edge = setup_edge + START_TAKEN_EDGES;
     result_reportable = 1'b1;
+    report_open = 1'b0;
   endtask
 
   task automatic result_end(input longint edge_number, input int candidates);
@@ -277,6 +279,130 @@ module tse_top_tb;
     result_reportable = 1'b0;
   end
 
+  // END REPORT EDGE
+  // Edges are pclk rising edges counted from the clk_core edge that takes a reported end beat. A
+  // read returns the registers as they stood at the edge that sampled its setup phase, the edge at
+  // which a write takes effect. BUSY, LOCKED and RESULT change on edge 4, or 5 if the synchronizer
+  // resolves late, so a read whose access phase ends on edges 1 to 5 must show the old state and
+  // one that ends on edge 7 or later the new state. The window closes at either reset and at an
+  // accepted LOAD or START.
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam longint OLD_LAST_EDGE = 5;
+  localparam longint NEW_FIRST_EDGE = 7;
+  localparam int EDGE_BINS = 8;                      // edges 1 to 7, then later
+
+  longint apb_edges = 0;
+  bit report_open = 1'b0;
+  longint report_base = 0;
+  logic [31:0] report_old = '0;
+  logic [31:0] report_new = '0;
+  bit report_locked = 1'b0;                          // LOCKED before the change
+  bit lock_held = 1'b0;                              // a LOAD accepted since the last end or reset
+  int busy_old_reads = 0;
+  int busy_new_reads = 0;
+  int result_old_reads = 0;
+  int result_new_reads = 0;
+  int status_edge_reads [EDGE_BINS];
+  int result_edge_reads [EDGE_BINS];
+
+  always @(posedge pclk) apb_edges++;
+
+  always @(negedge rst_core_n) begin
+    report_open = 1'b0;
+    lock_held = 1'b0;
+  end
+
+  always @(negedge presetn) begin
+    report_open = 1'b0;
+    lock_held = 1'b0;
+  end
+
+  task automatic report_clear();
+    busy_old_reads = 0;
+    busy_new_reads = 0;
+    result_old_reads = 0;
+    result_new_reads = 0;
+    foreach (status_edge_reads[i]) status_edge_reads[i] = 0;
+    foreach (result_edge_reads[i]) result_edge_reads[i] = 0;
+  endtask
+
+  task automatic report_open_at_end();
+    report_old = result_word;
+    report_new = result_pending;
+    report_locked = lock_held;
+    lock_held = 1'b0;
+    report_base = apb_edges;
+    report_open = 1'b1;
+  endtask
+
+  // Called 0.1 ns before the edge that ends the access phase, which is not yet counted.
+  task automatic report_judge(input logic [11:0] address, input logic [31:0] rdata);
+    longint edge_number;
+    int bin;
+    string where;
+    if (!report_open) return;
+    edge_number = apb_edges + 1 - report_base;
+    bin = edge_number < EDGE_BINS ? int'(edge_number) - 1 : EDGE_BINS - 1;
+    where = $sformatf("search %0d, read ending on pclk edge %0d after the end beat", search_number, edge_number);
+
+    if (address[11:2] == ADDR_STATUS[11:2]) begin
+      status_edge_reads[bin]++;
+      if (edge_number <= OLD_LAST_EDGE) begin
+        busy_old_reads++;
+        if (rdata[4:3] !== {report_locked, 1'b1})
+          fail($sformatf("%s: STATUS %h, expected BUSY 1 and LOCKED %b still", where, rdata, report_locked));
+      end else if (edge_number >= NEW_FIRST_EDGE) begin
+        busy_new_reads++;
+        if (rdata[4:3] !== 2'b00)
+          fail($sformatf("%s: STATUS %h, expected BUSY 0 and LOCKED 0", where, rdata));
+      end else if (rdata[4:3] !== {report_locked, 1'b1} && rdata[4:3] !== 2'b00) begin
+        fail($sformatf("%s: STATUS %h shows BUSY and LOCKED from different states", where, rdata));
+      end
+    end
+
+    // A word that equals the previous one tells nothing about the edge.
+    if (address[11:2] == ADDR_RESULT[11:2] && report_old !== report_new) begin
+      result_edge_reads[bin]++;
+      if (edge_number <= OLD_LAST_EDGE) begin
+        result_old_reads++;
+        if (rdata !== report_old) fail($sformatf("%s: RESULT %h, expected the old %h", where, rdata, report_old));
+      end else if (edge_number >= NEW_FIRST_EDGE) begin
+        result_new_reads++;
+        if (rdata !== report_new) fail($sformatf("%s: RESULT %h, expected the new %h", where, rdata, report_new));
+      end else if (rdata !== report_old && rdata !== report_new) begin
+        fail($sformatf("%s: RESULT %h is neither %h nor %h", where, rdata, report_old, report_new));
+      end
+    end
+  endtask
+
+  task automatic report_print();
+    string status_line = "";
+    string result_line = "";
+    for (int i = 0; i < EDGE_BINS; i++) begin
+      status_line = {status_line, $sformatf(" %0d", status_edge_reads[i])};
+      result_line = {result_line, $sformatf(" %0d", result_edge_reads[i])};
+    end
+    $display("END REPORT STATUS reads by edge 1 to 7 and later:%s, BUSY old %0d new %0d", status_line,
+             busy_old_reads, busy_new_reads);
+    $display("END REPORT RESULT reads by edge 1 to 7 and later:%s, RESULT old %0d new %0d", result_line,
+             result_old_reads, result_new_reads);
+  endtask
+
+  // Bit 0 asks for BUSY on both sides, bit 1 for RESULT, and bit 2 for reads of both registers on
+  // the last old edge and the first new edge, where a change one edge early or late shows.
+  task automatic report_sides(input int line, input logic [2:0] wanted);
+    if (wanted[0] && (busy_old_reads == 0 || busy_new_reads == 0))
+      fail($sformatf("line %0d: BUSY judged %0d times before its change and %0d after", line, busy_old_reads,
+                     busy_new_reads));
+    if (wanted[1] && (result_old_reads == 0 || result_new_reads == 0))
+      fail($sformatf("line %0d: RESULT judged %0d times before its change and %0d after", line,
+                     result_old_reads, result_new_reads));
+    if (wanted[2] && (status_edge_reads[OLD_LAST_EDGE - 1] == 0 || status_edge_reads[NEW_FIRST_EDGE - 1] == 0
+                      || result_edge_reads[OLD_LAST_EDGE - 1] == 0 || result_edge_reads[NEW_FIRST_EDGE - 1] == 0))
+      fail($sformatf("line %0d: STATUS or RESULT never read on edges %0d and %0d", line, OLD_LAST_EDGE,
+                     NEW_FIRST_EDGE));
+  endtask
+
   task automatic check_completeness();
     int missing = 0;
     for (int b = 0; b < 1024; b++) begin
@@ -306,7 +432,10 @@ module tse_top_tb;
       ended = 1'b1;
       end_edge = core_edge;
       end_ns = $realtime + 0.1;
-      if (result_reportable) result_end(end_edge, beats);
+      if (result_reportable) begin
+        result_end(end_edge, beats);
+        report_open_at_end();
+      end
       result_reportable = 1'b0;
       return;
     end
@@ -400,8 +529,13 @@ module tse_top_tb;
       marked = 1'b1;
     end
     if (checked && apb_ready !== 1'b1) fail($sformatf("apb_ready low in the access phase at %h", address));
+    if (checked && !write && apb_ready === 1'b1) report_judge(address, rdata);
     if (write && address[11:2] == ADDR_CMD[11:2] && wdata[1:0] == 2'b10 && error === 1'b0 && presetn)
       result_start(setup_edge);
+    if (write && address[11:2] == ADDR_CMD[11:2] && wdata[1:0] == 2'b01 && error === 1'b0 && presetn) begin
+      lock_held = 1'b1;
+      report_open = 1'b0;
+    end
     apb_release();
   endtask
 
@@ -534,6 +668,7 @@ module tse_top_tb;
             $display("RESULT resets after an end beat by pclk edges 0 to 5: %0d %0d %0d %0d %0d %0d, kept %0d",
                      late_resets[0], late_resets[1], late_resets[2], late_resets[3], late_resets[4],
                      late_resets[5], late_taken);
+          report_print();
           return;
         end
         OP_WRITE: begin
@@ -661,6 +796,7 @@ module tse_top_tb;
           end
         end
         OP_WATCH: watch_capture(pc, int'(a), int'(b));
+        OP_EDGE_SIDES: report_sides(pc, a[2:0]);
         default: fail($sformatf("control line %0d: unknown operation %h", pc, op_of(word)));
       endcase
       pc++;
@@ -811,6 +947,7 @@ module tse_top_tb;
       ready_chance = 256;
       state_count = 0;
       test_mode = 1'b0;
+      report_clear();
 
       // The reset pins stay high for the first 60 ns so that both synchronizers fill with ones.
       // Asserting them then gives every asynchronous reset a falling edge, which a zero or random

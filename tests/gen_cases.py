@@ -19,10 +19,11 @@ OP_IDLE, OP_SIGNAL, OP_WAIT = 0x04, 0x06, 0x07
 OP_READY, OP_ARM, OP_EXPECT, OP_WAIT_END = 0x08, 0x09, 0x0A, 0x0B
 OP_WAIT_VALID, OP_RESET, OP_RESET_WAIT, OP_FIGURE = 0x0C, 0x0D, 0x0E, 0x0F
 OP_BEATS, OP_TEST_MODE, OP_APB_FIRST, OP_RESULT = 0x10, 0x11, 0x12, 0x13
-OP_STATE, OP_WATCH = 0x14, 0x15
+OP_STATE, OP_WATCH, OP_EDGE_SIDES = 0x14, 0x15, 0x16
 OP_CYCLE, OP_JUNK, OP_CORE_FIRST, OP_HEADER = 0x20, 0x21, 0x22, 0xFF
 
 ARM_ABORT, ARM_MAYBE = 1, 2
+SIDES_BUSY, SIDES_RESULT, SIDES_BOUNDARY = 1, 2, 4
 RESET_CORE, RESET_APB, RESET_BOTH = 1, 2, 3
 MIN_RESET_PS = 160_000
 SEARCH_LIMIT = 530
@@ -806,6 +807,7 @@ def case_basic():
     case.search(0, 63, link_en=True, link=0, ready=(2, 128))
     table_sweep(case)
     mask_words(case)
+    case.ctl_op(OP_EDGE_SIDES, SIDES_BUSY)
     case.end()
     return case
 
@@ -1773,6 +1775,38 @@ def case_test_mode():
     return case
 
 
+# END REPORT EDGE
+
+REPORT_PAIRS = 4                                    # reach from before the end beat to edge 10 or later
+
+
+def case_end_report():
+    # The reads carry no expected value, because the bench judges them by their edge after the
+    # end beat. Every second search starts them one pclk cycle later, and the two ranges return
+    # different words.
+    case = Case("end_report", seed=122, watchdog_us=100)
+    TAG = 0x0E4D_0000
+    for n in range(32):
+        case.block(n, case.filler(1) + ([case.record(address=TAG)] if n % 3 == 0 else []))
+    case.sync()
+    case.configure([term_addr(TAG), term_window(0, m.MASK32)], table_low(lambda h: h & 1))
+    for search in range(12):
+        lo, hi = (0, 15) if search % 2 == 0 else (16, 31)
+        case.load()
+        case.set_range(lo, hi)
+        case.arm(case.expected(lo, hi))
+        case.write(m.ADDR_CMD, 2, refused=False)
+        case.regs.core_idle = None
+        case.idle(search // 2)
+        for _ in range(REPORT_PAIRS):
+            case.read(m.ADDR_STATUS, mask=0)
+            case.read(m.ADDR_RESULT, mask=0)
+        case.finish_search()
+    case.ctl_op(OP_EDGE_SIDES, SIDES_BUSY | SIDES_RESULT | SIDES_BOUNDARY)
+    case.end()
+    return case
+
+
 # MIXED RANDOM SCENARIO
 
 def case_mixed(name, seed):
@@ -1825,6 +1859,7 @@ CASE_BUILDERS = {
     "mixed1": lambda: case_mixed("mixed1", 1001),
     "mixed2": lambda: case_mixed("mixed2", 1002),
     "capture_order": case_capture_order,
+    "end_report": case_end_report,
 }
 
 

@@ -11,7 +11,7 @@ export TMPDIR=/tmp
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
   cases=(workload basic wrap links closes backpressure core_reset apb_reset both_resets test_mode mixed1 mixed2
-         capture_order)
+         capture_order end_report)
 fi
 
 # BUILD
@@ -47,7 +47,7 @@ for name in "${cases[@]}"; do
     failed=$((failed + 1))
   fi
   printf '%-13s %s %6.2f s\n' "$name" "$result" "$seconds"
-  grep '^FIGURE' "$log" | sed 's/^/              /' || true
+  grep '^FIGURE\|^END REPORT' "$log" | sed 's/^/              /' || true
   if [ $result = FAIL ]; then
     grep -m 8 "BENCH ERROR\|BENCH FAIL\|%Error" "$log" | sed 's/^/              /' || true
   fi

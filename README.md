@@ -46,6 +46,7 @@ below come from that run (runs/17) unless the row says otherwise.
 | the same search, any placement | at most 544 + the sum of `max(0, c - 7)` over the superblocks | held in 203 searches, 9 cycles to spare at least (673 for blocks 0 to 255, 1,105 for every block) | `runs/18-figures/run.sh` (runs/18) | met |
 | the same search with a link over a full chain | as without a link | 524 cycles in `test=workload` | top sign-off `bench` | met |
 | interface timing figures | as stated in the interface specification (Resets, Search, The index, Registers, Commands) | ports take input from the third edge after a reset pin rises; a close is in a search from 22 cycles before the START edge (14 with no summary ahead); `CAPTURE` shows a close within 402 ns; LOAD 94 cycles at ten terms (58 at eight, 40 at six); STATUS changes on the fourth `pclk` edge | `runs/18-figures/run.sh` (runs/18) | met |
+| `BUSY`, `LOCKED` and `RESULT` after the end beat | change on the fourth `pclk` edge, or the fifth for a late synchronizer (interface specification, Registers) | bench case `end_report`: every read ending on edges 1 to 5 shows the old state (11 of `STATUS`, 11 of `RESULT`) and every read ending on edge 7 or later the new one (33 and 39), over 12 searches; the same check in every other case; a copy of the RTL with the change two edges late, and one with it one edge early, each fails the case | `make bench` and top sign-off `bench` on the sources of runs/19; the two RTL copies there | met |
 | search that level 1 prunes entirely | at most 100 cycles | 77 cycles | the same run | met |
 | `RESULT` (release 1.1) | the register as specified, reset rules included | read after every search in every bench case, with a core reset at every `pclk` offset from the end beat to `BUSY` clearing | the same run | met |
 | bench, both levels | every run passes | top 16 of 16 items, slice 15 of 15 | both sign-off runs | met |
@@ -140,20 +141,29 @@ Release 1.2:
   still waiting in 13 of its 36 trials, since that window is a few cycles
   wide. The mutant of the overflow term is caught by them.
 - The crossing check's windows end where the RTL's internal signals show
-  the transfer taken or dropped, which is the project's reading where
-  the specification gives no timing.
+  the transfer taken or dropped, which is our reading where the
+  specification gives no timing.
 - The `pclk` registers that the core copies keep their `presetn` reset, as
   the register map requires. That a copy disturbed by `presetn` is never
   used rests on the cycle counts in Clocking and resets, Crossings, and on
   the crossing check, which saw 24 such windows in `apb_reset` and
   `both_resets` with no LOAD reported and no candidate given.
-- The sign-off bench reads `RESULT` once `BUSY` has cleared, so it does
-  not hold the edge on which `BUSY`, `LOCKED` and `RESULT` change (the
-  fourth `pclk` rising edge after the edge that takes the end beat,
-  interface specification, Registers). That edge was measured only by the
-  figures bench of runs/18, outside sign-off and CI: the fourth edge in all
-  72 trials, and the fifth, for a late synchronizer, not at all, since RTL
-  simulation does not resolve one late.
+- The bench holds the edge on which `BUSY`, `LOCKED` and `RESULT` change
+  from the ports. A read returns the register as it stood before the edge
+  that samples its setup phase (interface specification, Commands and
+  refusals), so a read that ends on the fifth `pclk` edge after the end
+  beat or earlier must show the old state, one that ends on the seventh
+  or later the new state, and one that ends on the sixth either, for a
+  late synchronizer. Only the `end_report` case requires reads on both
+  sides of the change, and it requires them on the fifth and seventh edges
+  only, so a change of the search's length could leave edges 1 to 4 unread
+  without a failure. The other cases read `RESULT` only after the change.
+  Reads of two equal words, and reads that a reset overlaps, are not
+  judged.
+- Simulation never resolves a synchronizer late, so the late cases of the
+  interface's edges (the fifth edge of START and STATUS, and the first or
+  third edge of the `RESULT` reset rule) are not simulated, and the bench
+  holds the `RESULT` reset rule at its nominal second edge.
 - The top still loads every slice output with far more than the 10 fF of
   the slice's sign-off (0.01 to 0.41 pF on the first 1.2 layout,
   `runs/16-slice-port-loads.txt`). Every slice output's driver now feeds
