@@ -70,7 +70,7 @@ below come from that run (runs/17) unless the row says otherwise.
 | release bar, both levels | `signoff run --release` passes | top SIGNOFF PASS, 31 checks, `record` 22 of 22, DRC with the main rules (a release of over 10,000 cells leaves the extra ones out), in 24 min; slice SIGNOFF PASS, 30 checks, `record` 21 of 21, in 14 min | `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 6 --out build/release/tse_top` and `signoff run signoff/tse_slice.toml --release -j 3 --out build/release/tse_slice` in the one-piece run's clone after it | met |
 | one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | 169 min: slice SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks; four-state, crossing, both floorplans, scan chains and shift, clock tree, flat timing and grid margin pass | fresh clone at commit 121cb9e, `build/` an empty link under /var/cache; runs/17 | met |
 | hand-off 1.2 | `make handoff` builds the views | 72 files, 15 of 15 inputs as sign-off read them, both sign-offs PASS, GDS readback, grid margin, pins and chains pass, manifest PASS, in 5 min 7 s | `make handoff` in the same clone | built |
-| CI | passes, near 20 minutes | 8 of 8 steps in 11 min 36 s at commit 83362f9 (fresh clone, empty HOME), the crossing check among them | `.ci/run` | met |
+| CI | passes, near 20 minutes | 8 of 8 steps in 17 min 11 s at commit 51ba9cb (fresh clone, empty HOME, a layout run sharing the machine), the crossing check and the new `end_report` case among them; 11 min 36 s at 83362f9 with the machine to itself | `.ci/run` | met |
 
 ## Earlier releases
 
@@ -130,7 +130,7 @@ The test command is `make ci`. It runs the bench, coverage and mutants at
 both levels through `signoff`, the crossing check, the slice flow to
 placement, the floorplan check and its failing case, the top synthesis, and
 `signoff run --early` on both levels. `.ci/run` in a fresh clone with an
-empty HOME at commit 15f0e91 passed 8 of 8 steps in 11 minutes 37 seconds
+empty HOME at commit 51ba9cb passed 8 of 8 steps in 17 minutes 11 seconds
 while a flow run shared the machine.
 
 ## Open items
