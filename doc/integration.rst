@@ -389,10 +389,12 @@ insertion behind its clock pin.
 Port budgets
 ------------
 
-Each budget is the delay outside the block, counted from the mean clock
-arrival at the block's port registers. Every port is timed with
-``sg13g2_buf_4`` driving it and a 10 fF load, so a chip route with more load
-than that needs a buffer near the block's pin. Minimum delays are 0 ns.
+Each budget is the delay outside the block, counted from the clock arrival
+at the top's register nearest the mean over its own 5,537 registers. The
+slices' registers, which arrive earlier, are not counted. Every port is
+timed with ``sg13g2_buf_4`` driving it and a 10 fF load, so a chip route
+with more load than that needs a buffer near the block's pin. Minimum
+delays are 0 ns.
 
 .. list-table::
    :header-rows: 1

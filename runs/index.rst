@@ -630,3 +630,13 @@ where the run stopped before global or detailed routing.
      - 0 at every level
      - top 975,792 um2
      - 17-port-buffers.rst
+   * - make signoff, release 1.2 again (commit a6ace9f, fresh clone, new machine, ``signoff`` 1.6d), 311 min
+     - all
+     - SIGNOFF PASS at ``tse_slice`` (30 checks) and ``tse_top`` (31, record 22 of 22); every own check passes
+     - +0.303 ns slice; top +0.203 ns (sign-off); flat +0.218 ns
+     - 0
+     - +0.056 ns slice; top +0.037 ns (sign-off); flat +0.014 ns
+     - 0
+     - 0 at every level
+     - top 975,792 um2
+     - 20-rebuild-and-port-reference.rst

@@ -35,7 +35,9 @@ gave SIGNOFF PASS at `tse_slice` (30 checks) and at `tse_top` (31 checks,
 `record` 22 of 22), and every own check passed, flat timing among them.
 `signoff run --release` passed at both levels in the same clone, and `make
 handoff` built the 1.2 views there. `signoff/pending` is empty. Figures
-below come from that run (runs/17) unless the row says otherwise.
+below come from that run (runs/17) unless the row says otherwise. A second
+`make signoff` at commit a6ace9f, with the same sources, on a new machine
+with `signoff` 1.6d, gave the same verdicts and figures (runs/20).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -68,7 +70,7 @@ below come from that run (runs/17) unless the row says otherwise.
 | channels between slices | at most 40 um | 39.84 um | `make top-check-floorplan` | met |
 | clock tree of the top | skew under 0.35 ns slow, no flop over 150 um from its driver (aims) | `clk_core` skew 0.323 ns over 5,531 top flops, `pclk` 0.297 ns; 14 `clk_core` and 504 `pclk` flops over 150 um (1.1: 0.674 ns; 1.0: 0.473 ns) | `make clock-tree` in `make signoff-own` | skew met; reach **missed** (aim; the check reports) |
 | release bar, both levels | `signoff run --release` passes | top SIGNOFF PASS, 31 checks, `record` 22 of 22, DRC with the main rules (a release of over 10,000 cells leaves the extra ones out), in 24 min; slice SIGNOFF PASS, 30 checks, `record` 21 of 21, in 14 min | `signoff run signoff/tse_top.toml -D variant=eco2 --release -j 6 --out build/release/tse_top` and `signoff run signoff/tse_slice.toml --release -j 3 --out build/release/tse_slice` in the one-piece run's clone after it | met |
-| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | 169 min: slice SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks; four-state, crossing, both floorplans, scan chains and shift, clock tree, flat timing and grid margin pass | fresh clone at commit 121cb9e, `build/` an empty link under /var/cache; runs/17 | met |
+| one `make signoff` from a clean checkout | both levels SIGNOFF PASS, own checks pass | 169 min: slice SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks; four-state, crossing, both floorplans, scan chains and shift, clock tree, flat timing and grid margin pass; again at a6ace9f on a new machine with `signoff` 1.6d, 311 min with CI sharing the machine for about an hour, the same verdicts and figures | fresh clones at commits 121cb9e and a6ace9f, `build/` an empty link under /var/cache; runs/17 and runs/20 | met |
 | hand-off 1.2 | `make handoff` builds the views | 72 files, 15 of 15 inputs as sign-off read them, both sign-offs PASS, GDS readback, grid margin, pins and chains pass, manifest PASS, in 5 min 7 s | `make handoff` in the same clone | built |
 | CI | passes, near 20 minutes | 8 of 8 steps in 17 min 11 s at commit 51ba9cb (fresh clone, empty HOME, a layout run sharing the machine), the crossing check and the new `end_report` case among them; 11 min 36 s at 83362f9 with the machine to itself | `.ci/run` | met |
 
@@ -169,8 +171,13 @@ Release 1.2:
   `runs/16-slice-port-loads.txt`). Every slice output's driver now feeds
   the port alone, so the top times that load through the slice's views,
   and only the flat run checks that no path inside the slice depends on
-  it. Flat hold at the fast corner has 14 ps to spare, at the top's
-  `rec_tdata` inputs (37 ps with the top alone).
+  it.
+- Flat hold at the fast corner has 14 ps to spare at the top's `rec_tdata`
+  inputs, where the top alone gives the same paths 69 ps. The port budgets
+  count from the register nearest the mean clock arrival, and the flat
+  session's mean takes in the slices' earlier registers, which moves every
+  `clk_core` input's budget 55 ps earlier (runs/20). Sign-off and the
+  hand-off's views count from the top's own registers.
 - The exception figures in runs/signoff.csv were recorded on the first
   release 1.2 run's routed base, before its ECO rounds (runs/16), and the
   slice's slack figures on a trial database that the one-piece run rebuilt
